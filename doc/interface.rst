@@ -1,0 +1,318 @@
+spinet-fft interface
+====================
+
+This document gives what is seen at the ports and registers of
+``spinet_fft``. A testbench written from it alone, with the arithmetic of the
+specification (``doc/spec.rst``), can check every port bit by bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - meaning
+   * - clk_core
+     - in
+     - 1
+     -
+     - west
+     - core clock, 1.0 GHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - clk_fabric
+     - in
+     - 1
+     -
+     - west
+     - fabric clock, 400 MHz, asynchronous to clk_core
+   * - rst_fabric_n
+     - in
+     - 1
+     - async
+     - west
+     - fabric reset, active low
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0],
+       ahb_hwdata[31:0], ahb_hready
+     - in
+     -
+     - clk_fabric
+     - west
+     - AHB-Lite slave inputs
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]
+     - out
+     -
+     - clk_fabric
+     - west
+     - AHB-Lite slave outputs
+   * - ahb_irq
+     - out
+     - 1
+     - clk_fabric
+     - west
+     - interrupt, active high, level
+   * - gin_valid, gin_data[127:0]
+     - in
+     -
+     - clk_core
+     - south
+     - grid-in beat
+   * - gin_ready
+     - out
+     - 1
+     - clk_core
+     - south
+     - grid-in ready
+   * - gout_valid, gout_data[127:0]
+     - out
+     -
+     - clk_core
+     - south
+     - grid-out beat
+   * - gout_ready
+     - in
+     - 1
+     - clk_core
+     - south
+     - grid-out ready
+   * - scan_en, test_mode
+     - in
+     - 1
+     -
+     - west
+     - 0 in functional mode; 1 and 1 in scan shift
+   * - scan_in[16:0], scan_out[16:0]
+     - in, out
+     - 17
+     -
+     - west
+     - scan chains 0 to 15 on clk_core, 16 on clk_fabric
+
+Every output comes from a flop, and no path runs from a reset pin to an
+output. HBURST, HPROT and HMASTLOCK are not used and are tied off at
+integration.
+
+Grid ports
+----------
+
+Both grid ports are valid/ready streams on clk_core. A beat moves at a rising
+edge at which valid and ready are both high. gout_data is held while
+gout_valid is high and gout_ready low. Sample k of a beat is on bits
+[16k+15:16k], as a 16-bit two's complement value. Beats run in raster order:
+beat b holds the samples with raster index 8b to 8b+7, where the raster index
+is x + 32y + 1024z.
+
+A convolution takes exactly 4,096 grid-in beats and gives exactly 4,096
+grid-out beats. gin_ready is low until a convolution starts, is high during the
+load whenever the input skid buffer has room, and falls after the 4,096th beat.
+A beat offered before the start waits. Grid-out beats follow once every pass
+is done. gout_ready may be held low for any time, and the engine waits. The
+convolution ends when the 4,096th grid-out beat moves.
+
+Registers
+---------
+
+The slave decodes ahb_haddr[11:0] for 32-bit accesses (ahb_hsize = 2) at
+word-aligned addresses. Every other access, and an address outside the table,
+gets the ERROR response and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5346_0000 + LANES
+     - bits [7:0]: LANES
+   * - 0x004
+     - CTRL
+     - WO, reads 0
+     - 0
+     - bit 0 START, bit 1 BIST_START, bit 2 STREAM_RESTART
+   * - 0x008
+     - STATUS
+     - RO
+     - see below
+     - bit 0 BUSY, 1 BIST_BUSY, 2 TABLE_LOADED, 3 SATURATED, 4 BIST_DONE,
+       5 BIST_FAIL, 6 CORE_IN_RESET, 7 RESTART_REQUIRED
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 CONV_DONE, bit 1 BIST_DONE
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bit 0 CONV_DONE, bit 1 BIST_DONE
+   * - 0x014
+     - SHIFT_FWD
+     - RW
+     - 0
+     - [3:0] x pass stages 1 to 4, [8:4] y pass stages 0 to 4, [13:9] z pass
+       stages 0 to 4
+   * - 0x018
+     - SHIFT_INV
+     - RW
+     - 0
+     - [4:0] inverse z stages 0 to 4, [9:5] inverse y stages 0 to 4,
+       [13:10] inverse x stages 1 to 4
+   * - 0x01C
+     - BIST_RESULT
+     - RO
+     - 0
+     - bit i fails SRAM i: bank0 to bank7 are 0 to 7, infl0 8, infl1 9
+   * - 0x020
+     - INFL_ADDR
+     - RW
+     - 0
+     - [11:0] table word address, 0 to 2,600
+   * - 0x024
+     - INFL_DATA
+     - RW
+     -
+     - [31:16] G(kx, ky', kz'), [15:0] G(16 - kx, ky', kz')
+
+A write to a read-only register gets ERROR. Bits above a register's fields
+read 0 and ignore writes.
+
+STATUS
+~~~~~~
+
+* BUSY is 1 from the completion of an accepted START until the core has
+  finished the convolution, that is, until the 4,096th grid-out beat has moved
+  and the core's busy level has crossed to the fabric (at most four clk_fabric
+  cycles).
+* BIST_BUSY is 1 from the completion of an accepted BIST_START until the BIST
+  ends. BIST_DONE is then 1, until the next BIST_START. BIST_FAIL is the OR of
+  BIST_RESULT.
+* TABLE_LOADED is 1 when 2,601 INFL_DATA writes have been accepted at the
+  addresses 0, 1, 2 and so on to 2,600, in that order, since the last write to
+  INFL_ADDR, and none of the events below has happened since.
+* SATURATED is the saturation sticky bit of the last convolution (see the
+  specification). It is cleared when a convolution starts.
+* CORE_IN_RESET is the core's reset state as the fabric sees it.
+* RESTART_REQUIRED is set when the fabric sees the core enter reset while the
+  fabric itself is out of reset. It is cleared by CTRL.STREAM_RESTART and by a
+  fabric reset. A fabric reset starts with the core assumed in reset, so a
+  power-up with both resets does not set it.
+
+TABLE_LOADED is cleared by a write to INFL_ADDR, an accepted BIST_START, a
+core reset and a fabric reset. After any of these the table must be loaded
+again before a start.
+
+Commands
+~~~~~~~~
+
+A write to CTRL must have exactly one bit set, or none. Two or more bits give
+ERROR and no command. A write of zero is accepted and does nothing.
+
+.. list-table:: Command outcomes
+   :header-rows: 1
+
+   * - command
+     - accepted when
+     - otherwise
+     - effect
+   * - START
+     - not CORE_IN_RESET, BUSY or BIST_BUSY; TABLE_LOADED; not
+       RESTART_REQUIRED
+     - ERROR, nothing starts
+     - the core copies SHIFT_FWD and SHIFT_INV and starts a convolution; the
+       write completes with OKAY once the core has acknowledged
+   * - BIST_START
+     - not CORE_IN_RESET, BUSY or BIST_BUSY
+     - ERROR
+     - TABLE_LOADED, BIST_DONE and BIST_RESULT clear; the BIST overwrites all
+       ten SRAMs
+   * - STREAM_RESTART
+     - always
+     -
+     - RESTART_REQUIRED clears
+   * - INFL_ADDR write
+     - value at most 2,600
+     - ERROR, no change
+     - sets the address, clears TABLE_LOADED and restarts the load count
+   * - INFL_DATA write
+     - not CORE_IN_RESET, BUSY or BIST_BUSY
+     - ERROR, no change, address not advanced
+     - writes the word at INFL_ADDR, then INFL_ADDR advances by one
+   * - INFL_DATA read
+     - not CORE_IN_RESET, BUSY or BIST_BUSY, INFL_ADDR at most 2,600
+     - ERROR
+     - returns the word at INFL_ADDR, then INFL_ADDR advances by one
+
+Accesses to CTRL and INFL_DATA take wait states (ahb_hreadyout low) while the
+command crosses to the core and back, typically four to eight clk_fabric
+cycles. Every other access completes with no wait state. An ERROR response is
+the usual two cycles: ahb_hreadyout low with ahb_hresp high, then both high.
+It may follow wait states. A write that gets ERROR changes nothing. A read that
+gets ERROR returns undefined data.
+
+If the core enters reset while a command waits for it, the fabric drops the
+request and answers ERROR. A table write so answered may or may not have
+reached the SRAM.
+
+The interrupt ahb_irq is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit,
+from a flop. CONV_DONE is set when BUSY falls after a convolution, and
+BIST_DONE when BIST_BUSY falls.
+
+Resets
+------
+
+A reset pin's fall reaches its domain's logic two or three rising edges of its
+clock later, and its rise on the fourth rising edge after it. We call the
+cycles in between the domain's reset window.
+
+.. list-table:: Reset outcomes
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core reset during load, passes or unload
+     - The convolution is abandoned. gin_ready and gout_valid are low from the
+       first core edge at which the reset is seen. A beat that moves at that
+       edge is lost with the abandoned work. The fabric sets
+       RESTART_REQUIRED, clears TABLE_LOADED, and BUSY falls without
+       CONV_DONE.
+   * - core reset, then START
+     - ERROR until software writes STREAM_RESTART, after having the
+       neighbour restart both streams at beat 0, and reloads the table.
+   * - core reset during a command's wait states
+     - ERROR. A START is not replayed after the core's reset ends, because
+       the core ignores a request until it has seen it low.
+   * - core reset, however short
+     - The core holds itself in reset for at least eight core cycles after the
+       synchronized reset ends, so the fabric always sees CORE_IN_RESET.
+   * - fabric reset during a convolution
+     - The convolution finishes on its copied shifts. The registers read their
+       reset values, except that BUSY stays 1 until the convolution ends and
+       CONV_DONE is then set.
+   * - fabric reset during a command's wait states
+     - The command is dropped before the core acts on it, or completed with
+       the data that was held before the reset; the core never acts on a
+       mixture. The access gets ERROR.
+   * - transfer in the fabric's reset window
+     - ERROR, and nothing changes. ahb_hreadyout is high outside the
+       response.
+   * - first transfer after the fabric's reset window
+     - Served normally.
+
+A transfer whose address phase is sampled at the fourth rising edge of
+clk_fabric after rst_fabric_n rises, or earlier, falls in the window. With
+the first synchronizer stage resolving late, the window can end one edge
+later.

@@ -1,0 +1,587 @@
+spinet-fft specification
+========================
+
+spinet-fft convolves a real 32x32x32 charge grid with a real influence
+function by a three-dimensional FFT and returns the real potential grid. It is
+the long-range electrostatics engine of the molecular-dynamics accelerator and
+is built as one flat ASAP7 block, ``spinet_fft``, clocked at 1.0 GHz. The grid
+arrives from the charge-spreading unit on the grid-in port and the potential
+leaves to the same neighbour on the grid-out port. Software programs the
+engine over an AHB-Lite slave on the fabric clock.
+
+What is seen at the ports and registers is given in the interface document
+(``doc/interface.rst``). This document gives the arithmetic, the memory map,
+the schedule, the units, the clocks and resets, the floorplan and the budgets.
+The bit-exact reference model in ``model/`` follows this document, and where
+the two disagree this document is corrected first.
+
+Data flow
+---------
+
+Adjacent x samples ``(2m, 2m+1)`` are packed as one complex value, so the
+grid is held as 16x32x32 complex values, one per word of eight banks. The grid
+stays in the banks for the whole convolution and every pass works in place.
+
+.. list-table:: Phases of one convolution
+   :header-rows: 1
+
+   * - phase
+     - work
+     - cycles at LANES = 2
+   * - load
+     - 4,096 beats, four complex values to four banks each
+     - 4,096
+   * - x pass
+     - 1,024 lines of 16 points
+     - 8,192 + 80
+   * - y pass, z pass
+     - 512 lines of 32 points each
+     - 2 x (8,192 + 96)
+   * - fused pass
+     - 8,188 bin pairs and 8 self-mirrored bins, split, scaled and merged
+     - 16,392 + 24
+   * - inverse z, y and x passes
+     - as the forward passes, real and imaginary parts swapped
+     - 2 x (8,192 + 96) + 8,192 + 80
+   * - unload
+     - 4,096 beats, four complex values from four banks each
+     - 4,096
+
+The sum is 74,264 cycles. With a few cycles of control between phases and the
+start handshake, one convolution takes about 74,400 cycles against the limit
+of 80,000. At LANES = 4 every pass and the fused pass take half as long.
+
+Number formats
+--------------
+
+A bank word holds one complex value: the real part in bits [37:19] and the
+imaginary part in bits [18:0], each a 19-bit two's complement integer. Bit 38
+is written 0 and never read.
+
+We use three helper operations on integers:
+
+* ``sat(v)`` clamps v to the symmetric range -262,143 to +262,143. A clamp
+  sets the saturation sticky bit.
+* ``half(v) = (v + 1) >> 1``, with an arithmetic shift, so halves round up.
+* ``rot(v, w)`` rotates a complex value v by a coefficient w:
+
+  ``re = sat((v.re*w.re - v.im*w.im + 2**16) >> 17)``
+
+  ``im = sat((v.re*w.im + v.im*w.re + 2**16) >> 17)``
+
+Coefficients are 19-bit two's complement with 17 fraction bits. The
+coefficient of ``W^e`` (W = exp(-2 pi j / 32)) is
+``(floor(cos(2 pi e / 32) * 2**17 + 0.5), floor(-sin(2 pi e / 32) * 2**17 + 0.5))``.
+One is 131,072, so ``rot(v, W^0) = v`` and ``rot(v, W^8)`` (multiplication
+by -j) is ``(v.im, -v.re)`` exactly. The datapath may implement such trivial
+rotations as multiplexers.
+
+Pack
+~~~~
+
+Beat b carries raster samples 8b to 8b+7. Sample k sits on bits
+[16k+15:16k]. The raster index r runs with x fastest, then y, then z, so beat b
+holds x = 8(b mod 4) to 8(b mod 4)+7, y = (b >> 2) mod 32 and z = b >> 7.
+Samples 2m and 2m+1 of the beat form the complex value at packed
+x = 4(b mod 4) + m, with real part ``s(2m) * 8`` and imaginary part
+``s(2m+1) * 8``. Pack does not saturate, so -262,144 can reach the banks.
+
+FFT passes
+~~~~~~~~~~
+
+Every line is transformed by a radix-2\ :sup:`2` decimation-in-frequency
+pipeline with five butterfly stages, s = 0 to 4. A 32-point line uses all
+five stages. A 16-point line bypasses stage 0. Stage s pairs the positions
+``i`` and ``i + 16 >> s`` inside each block of ``32 >> s`` positions and
+computes, for the earlier value u and the later value v:
+
+* ``p = u + v`` and ``q = u - v``
+* if the stage's shift bit is set, ``p = half(p)`` and ``q = half(q)``
+* ``p = sat(p)`` and ``q = sat(q)``
+* p stays at the earlier position and q at the later one
+
+After stages 0 to 3 every position n of the line is then rotated by
+``rot(x[n], W^e)``, with the exponent e from the table below. After stage 4
+the line holds ``X[bitrev(n)]`` at position n, and the reorder buffer returns
+it in natural order.
+
+.. list-table:: Rotation exponents after each stage (n is the position in the line)
+   :header-rows: 1
+
+   * - after stage
+     - 32 points
+     - 16 points
+   * - 0
+     - 8 if n >= 24, else 0
+     - stage bypassed
+   * - 1
+     - (n mod 8) * (2*n[3] + n[4])
+     - 8 if n >= 12, else 0
+   * - 2
+     - 8 if (n mod 8) >= 6, else 0
+     - 2 * (n mod 4) * (2*n[2] + n[3])
+   * - 3
+     - 4 * (n mod 2) * (2*n[1] + n[2])
+     - 8 if (n mod 4) = 3, else 0
+
+Only three stages have non-trivial coefficients: stage 1 in 32-point lines,
+stage 2 in 16-point lines and stage 3 in 32-point lines (multiples of W^4).
+The model checks these tables against a double-precision DFT.
+
+An inverse pass swaps the real and imaginary parts of every value at the
+lane's input and again at its output. This gives the unnormalized inverse DFT
+with no negation, so -262,144 can never be negated.
+
+Each pass has its own shift bit for every stage, from the registers
+SHIFT_FWD and SHIFT_INV. The x and inverse x passes have four bits, for
+stages 1 to 4.
+
+Fused split-scale-merge pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the z pass, bank word k = (kx, ky, kz) holds the packed spectrum Z(k).
+Its mirror is k' = (-kx mod 16, -ky mod 32, -kz mod 32). For each item the
+fused pass reads A = Z(k) and B = Z(k'), with B = A for the eight
+self-mirrored bins, and G1 and G2 from the influence table. The twiddle is
+``T = W^kx``, and ``conj(T)`` is ``W^-kx``.
+
+Split:
+
+* ``E = (sat(half(A.re + B.re)), sat(half(A.im - B.im)))``
+* ``O = (sat(half(A.im + B.im)), sat(half(B.re - A.re)))``
+* ``F = rot(O, T)``
+* ``X1 = (E.re + F.re, E.im + F.im)`` and ``X2 = (E.re - F.re, F.im - E.im)``
+
+X1 is the real transform's bin (kx, ky, kz) and X2 its bin
+(16 - kx, -ky, -kz). Both are 20-bit values and are not saturated.
+
+Scale, with G an unsigned 16-bit fraction (65,535 is just under one):
+
+* ``Y1 = (sat((X1.re*G1 + 2**15) >> 16), sat((X1.im*G1 + 2**15) >> 16))``
+* ``Y2`` likewise from X2 and G2
+
+Merge:
+
+* ``Ey = (half(Y1.re + Y2.re), half(Y1.im - Y2.im))``
+* ``Fy = (half(Y1.re - Y2.re), half(Y1.im + Y2.im))``
+* ``Oy = rot(Fy, conj(T))``
+* ``Z1 = (sat(Ey.re - Oy.im), sat(Ey.im + Oy.re))`` is written to k
+* ``Z2 = (sat(Ey.re + Oy.im), sat(Oy.re - Ey.im))`` is written to k'
+
+Ey and Fy cannot leave the 19-bit range, so they need no clamp. A
+self-mirrored item writes Z1 alone. The same equations serve the kx = 0 and
+kx = 8 planes: for kx = 0, X2 is the bin (16, -ky, -kz), so the kx = 16 plane
+of the real transform is scaled by the second value of the kx = 0 word.
+
+Unpack
+~~~~~~
+
+Each 19-bit part v becomes the 16-bit sample ``(v + 4) >> 3``, clamped to
+-32,767 to +32,767. A clamp sets the saturation sticky bit. The real part of
+the complex value at packed x = m is output sample 2m and the imaginary part
+sample 2m+1, in the same raster and beat order as grid-in.
+
+Saturation
+~~~~~~~~~~
+
+The sticky bit STATUS.SATURATED is cleared when a convolution starts and set
+by any clamp above during it. The model reports the same bit and, for each
+pass, the number of clamps and the number of nonzero words.
+
+Influence table
+---------------
+
+G is real and even in every axis, so the table holds it over kx = 0 to 8 and
+the folded ky' = min(ky, 32 - ky) and kz' = min(kz, 32 - kz), 9 x 17 x 17 =
+2,601 words. Word ``a = 289*kx + 17*kz' + ky'`` holds G(kx, ky', kz') in bits
+[34:19] and G(16 - kx, ky', kz') in bits [15:0]. Bits 38:35 and 18:16 are
+written 0. For kx = 8 both values are G(8, ky', kz'). Words 0 to 2,047 lie in
+infl0 at address a, and words 2,048 to 2,600 in infl1 at address a - 2,048.
+Software loads the table over the AHB-Lite window (``doc/interface.rst``).
+
+Bank map
+--------
+
+Packed location (x, y, z) lies in bank ``hx(x) xor hy(y) xor hz(z)`` at word
+``{x[3], y[4:0], z[4:0]}``. The three tables are:
+
+.. list-table:: Bank hash tables
+   :header-rows: 1
+
+   * - v
+     - hx(v)
+     - hy(v)
+     - hz(v)
+   * - 0 to 7
+     - v
+     - v
+     - v
+   * - 8 to 15
+     - 1, 6, 7, 4, 5, 2, 3, 0
+     - v - 8
+     - v - 8
+   * - 16 to 23
+     -
+     - 2, 5, 4, 7, 6, 1, 0, 3
+     - 4, 3, 2, 1, 0, 7, 6, 5
+   * - 24 to 31
+     -
+     - 2, 5, 4, 7, 6, 1, 0, 3
+     - 4, 3, 2, 1, 0, 7, 6, 5
+
+Each table is one-to-one on every aligned group of eight values. The xor of
+the hashes of v and -v is 1 for hx (mod 16), 2 for hy and 4 for hz (mod 32),
+unless v is its own negative (0 and 8 for x, 0 and 16 for y and z). Two rules
+follow. The eight values of an aligned group along any axis lie in eight
+different banks, and a bin and its mirror lie in different banks unless the
+bin is its own mirror.
+
+Schedule
+--------
+
+Every access is given as the cycle in which the bank's address is at the
+SRAM's pins, counted from the first cycle of its phase. No bank is accessed
+twice in one cycle. Phases do not overlap: a phase starts after the last
+write of the one before.
+
+FFT passes
+~~~~~~~~~~
+
+A pass of N-point lines has 16,384/N lines and S = 16,384/(N*LANES) slots.
+In slot i, lane l transforms the line whose line hash is
+``C = (LANES*i + l) mod 8`` in group ``q = (LANES*i) div 8``. The line hash C
+is the xor of the hashes of the two coordinates that are fixed along the line,
+and the group fixes the rest:
+
+.. list-table:: Line order
+   :header-rows: 1
+
+   * - pass
+     - group q holds
+     - the line with hash C
+     - element n
+   * - x and inverse x
+     - z = q >> 2, y[4:3] = q mod 4
+     - y[2:0] chosen so that hy(y) = C xor hz(z)
+     - x = n
+   * - y and inverse y
+     - z = q >> 1, x[3] = q mod 2
+     - x[2:0] chosen so that hx(x) = C xor hz(z)
+     - y = n
+   * - z and inverse z
+     - y = q >> 1, x[3] = q mod 2
+     - x[2:0] chosen so that hx(x) = C xor hy(y)
+     - z = n
+
+Element n of the line in slot i is read in cycle ``i*N + n`` and written back
+in cycle ``i*N + n + D``. The latency D is 80 (five lines) for 16 points and
+96 (three lines) for 32 points. In any cycle every access is to element
+``n = cycle mod N`` of some line, in bank ``h(n) xor C``. The lines read in
+slot i and those written (slot i - D/N) have disjoint hash sets, because D/N
+is odd and not a multiple of four. A pass ends in cycle ``S*N + D - 1``.
+
+Fused pass
+~~~~~~~~~~
+
+The items are taken in this order:
+
+* kx from 0 to 8
+* for kx = 1 to 7: kz from 0 to 31, and within it ky from 0 to 31
+* for kx = 0 and 8: kz from 0 to 16; ky from 0 to 31 when 1 <= kz <= 15, and
+  from 0 to 16 when kz is 0 or 16
+
+That gives 7 x 1,024 + 2 x 514 = 8,196 items. The self-mirrored ones have kx
+in {0, 8} and ky, kz in {0, 16}. Lane l takes items ``LANES*t + l`` for
+t = 0, 1, and so on. It reads both bins and the influence word in cycle
+``4t + l`` and writes both results in cycle ``4t + l + 26``. A self-mirrored
+item reads and writes one bank. At LANES = 2, reads fall in cycles 0 and 1
+mod 4 and writes in cycles 2 and 3 mod 4, so a cycle carries one pair. At
+LANES = 4 a cycle carries one read pair and one write pair, and whether their
+banks differ is decided by the enumerator.
+
+Load and unload
+~~~~~~~~~~~~~~~
+
+Beat b writes (load) or reads (unload) its four values in one cycle. Their
+packed x values are an aligned group of four, so the four banks differ. At
+most one beat is written or read in a cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+   * - AHB-Lite slave, registers, interrupt
+     - spinet_ahb
+     - clk_fabric
+   * - command and status crossing
+     - spinet_cdc
+     - both
+   * - phase sequencer, configuration shadow
+     - spinet_seq
+     - clk_core
+   * - stream pack, grid-in skid buffer
+     - spinet_pack
+     - clk_core
+   * - stream unpack, rounding, grid-out skid buffer
+     - spinet_unpack
+     - clk_core
+   * - bank addressing, line and item order, bank hash
+     - spinet_addr
+     - clk_core
+   * - crossbar, bank input registers, read selects
+     - spinet_xbar
+     - clk_core
+   * - FFT datapath, one per lane
+     - spinet_fft_lane
+     - clk_core
+   * - split-scale-merge, one per lane
+     - spinet_ssm
+     - clk_core
+   * - memory BIST
+     - spinet_mbist
+     - clk_core
+   * - wrappers
+     - spinet_sram, spinet_clock_gate, spinet_sync, spinet_reset_sync
+     - either
+
+LANES is a parameter of the top, 2 or 4. The crossbar has 2*LANES read ports
+and 2*LANES write ports. In the FFT passes lane l uses read port l and write
+port l. In the fused pass lane l reads A on port 2l and B on port 2l+1 and
+writes Z1 and Z2 on the same ports. Pack uses write ports 0 to 3 and unpack
+read ports 0 to 3. Each bank's input register (enable, write enable, address
+and data) is the last flop before the macro and is placed beside its pins.
+
+Read path and lane timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access in cycle c has its address in the bank input register during c.
+The macro's output is valid during c+1, passes the 8:1 read select and is
+captured in the lane input register at the end of c+1. A write in cycle c
+needs its data in the lane's output register during c-1, from where it passes
+the write select into the bank input register. The FFT lane therefore takes a
+value in cycle c+2 and returns the same element D - 3 cycles later: 77 cycles
+for 16 points and 93 for 32. The split-scale-merge unit returns an item
+23 cycles after it takes it. Each pads its pipeline to exactly that latency.
+
+FFT lane
+~~~~~~~~
+
+The lane is a single-path delay feedback pipeline of five radix-2 stages with
+feedback delays 16, 8, 4, 2 and 1, three coefficient multipliers (after
+stages 1, 2 and 3) and multiplexers for the trivial rotations, followed by a
+reorder buffer that returns each line in natural order. The 19x19-bit
+multiplies are pipelined over three stages. The lane runs every cycle while
+its clock is enabled, and takes one value per cycle from the first element of
+a pass to its last. It keeps running for the pass's drain, so the last line
+leaves with the same latency.
+
+Split-scale-merge
+~~~~~~~~~~~~~~~~~
+
+The unit takes one item every four cycles, so it shares its multipliers. The
+split rotation, the four G products and the merge rotation need 4, 4 and 4
+real products, which three multipliers each serve over four cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - clk_core
+     - clk_core
+     - 1.0 ns
+     - 10 ns
+   * - clk_fabric
+     - clk_fabric
+     - 2.5 ns, asynchronous to clk_core
+     - 10 ns
+
+Modes are func (scan_en = 0, test_mode = 0) and shift (scan_en = 1,
+test_mode = 1). Both clock ports carry the shift clock in shift mode.
+
+Resets
+~~~~~~
+
+Each reset pin asserts asynchronously into a two-flop reset synchronizer
+(spinet_reset_sync) in its domain, whose flops are the only ones with an
+asynchronous clear. Its output passes two further plain flops, and only their
+output is used, as a synchronous reset for every other flop and in every clock
+gate's enable. A reset therefore reaches the logic two or three cycles after
+the pin falls, always at a clock edge, and leaves it on the fourth rising edge
+after the pin rises. test_mode bypasses the synchronizer, so scan controls the
+reset directly.
+
+The core stretches its reset. Once the synchronized core reset is seen, the
+core stays in reset for at least eight core cycles after it ends, and this
+state is sent to the fabric from a flop. The fabric's synchronizer then always
+samples a core reset, however short the pin's pulse.
+
+A core reset alone abandons the convolution, the BIST or the table access in
+progress. Ready and valid on the grid ports are low from the first core edge
+at which the reset is seen until the core is out of reset and the engine is
+started again. The fabric registers keep their values. Because the neighbour
+is not reset and the grid ports carry no beat marker, software must have the
+neighbour restart both streams at beat 0, and confirm this by writing
+CTRL.STREAM_RESTART before the next start.
+
+A fabric reset alone clears the registers, the interrupt and the table-loaded
+bit. A running convolution finishes on its shadowed configuration.
+
+Crossings
+~~~~~~~~~
+
+Commands cross from the fabric to the core by a four-phase handshake with held
+data: the fabric holds the command, its address, data and the two shift
+registers while its request is high. The core synchronizes the request,
+captures the held data, waits three core cycles and samples the synchronized
+request again. It acts and acknowledges only if the request is still high, and
+otherwise discards the capture. After its reset the core ignores a request
+until it has seen it low once. The fabric answers the AHB-Lite access when the
+acknowledge arrives, and drops the request, with an ERROR response, when it
+sees the core's reset. Status levels (busy, BIST busy and result, saturation,
+core in reset) cross by two-flop synchronizers (spinet_sync) and are stable
+while they are read.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every lane, every split-scale-merge unit, pack, unpack, the BIST and each SRAM
+has its own clock gate (spinet_clock_gate, an ICG cell with scan_en as its test
+enable). A gate's enable is a flop's output ORed with its domain's synchronized
+reset. An SRAM's gate opens exactly in the cycles in which the SRAM is
+accessed, so an idle SRAM draws no clock power.
+
+Test
+~~~~
+
+Full scan covers every flop but the reset synchronizers: 16 chains on clk_core
+and one on clk_fabric, on the ports scan_in[16:0] and scan_out[16:0]. In the
+RTL the scan outputs are tied low and the chains are stitched after placement.
+SRAM enables are held off while scan_en is high. The BIST runs a March C- on
+all ten SRAMs at once, with all-zero and all-one words, and reports a fail bit
+for each SRAM.
+
+Simulation model of the SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's model of fakeram7_2048x39 ORs each write into the old word and
+reads unknown after an idle cycle, so we simulate with our own model
+(``model/fakeram7_2048x39.sv``). A write overwrites the word. rd_out holds the
+stored word after the edge of an enabled read and is unknown after any other
+edge, so the design uses rd_out only in the cycle after an enabled read. A
+testbench run injects a stuck-at fault with the plusarg
+``+sram_fault=NAME:ADDR:BIT:VALUE`` (decimal ADDR, BIT and VALUE), which the
+model whose hierarchical name contains NAME (for example ``bank3`` or
+``infl0``) applies to every read of that word.
+
+Unit interfaces
+---------------
+
+Inside the core every flop is reset synchronously by ``rst`` (active high),
+the conditioned core reset. Values are ``{re, im}``, 38 bits.
+
+.. list-table:: spinet_fft_lane
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - clk, rst
+     - in
+     - gated core clock, synchronous reset
+   * - in_valid, in_first, in_data[37:0]
+     - in
+     - one element a cycle; in_first marks element 0 of a line
+   * - cfg_points32, cfg_inverse, cfg_shift[4:0]
+     - in
+     - 32-point lines, inverse pass, shift bit of stage s on bit s (bit 0 is
+       not used for 16 points); held for a pass and its drain
+   * - out_valid, out_first, out_data[37:0]
+     - out
+     - the same element 77 (16 points) or 93 (32 points) cycles later, in
+       natural order
+   * - sat
+     - out
+     - high in a cycle in which any clamp happened
+
+.. list-table:: spinet_ssm
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - clk, rst
+     - in
+     - gated core clock, synchronous reset
+   * - in_valid, in_a[37:0], in_b[37:0], in_g[31:0], in_kx[3:0], in_self
+     - in
+     - one item at most every four cycles: A, B, the influence pair
+       {G1, G2} and kx; in_self makes B = A
+   * - out_valid, out_z1[37:0], out_z2[37:0], out_self
+     - out
+     - Z1 and Z2, 23 cycles after in_valid
+   * - sat
+     - out
+     - high in a cycle in which any clamp happened
+
+The command crossing gives the sequencer one pulse for each command that the
+core is to act on, with the held data, and takes back one pulse when the
+command is done.
+
+.. list-table:: spinet_cdc, core side
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - cmd_valid, cmd_op[1:0], cmd_addr[11:0], cmd_wdata[31:0],
+       cmd_shift_fwd[13:0], cmd_shift_inv[13:0]
+     - out
+     - a command: 0 START, 1 BIST_START, 2 table write, 3 table read
+   * - cmd_done, cmd_rdata[31:0]
+     - in
+     - the command is done; for a table read, with its data
+   * - st_busy, st_bist_busy, st_bist_done, st_bist_fail[9:0], st_saturated
+     - in
+     - core status levels, from flops
+   * - core_rst, fabric_rst
+     - out
+     - the conditioned resets of both domains, from flops; core_rst includes
+       the eight-cycle stretch
+
+.. list-table:: spinet_mbist
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - clk, rst
+     - in
+     - gated core clock, synchronous reset
+   * - start
+     - in
+     - one-cycle pulse
+   * - busy, done, fail[9:0]
+     - out
+     - levels; done and fail hold until the next start
+   * - active
+     - out
+     - the BIST owns all ten SRAMs
+   * - ce, we, addr[10:0], wdata[38:0]
+     - out
+     - one request for all ten SRAMs; a request in cycle t is at the SRAM
+       pins in cycle t+1
+   * - rdata[389:0]
+     - in
+     - rd_out of SRAM i on bits [39i+38:39i]; a read requested in cycle t is
+       there in cycle t+2
