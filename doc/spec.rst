@@ -585,3 +585,85 @@ command is done.
      - in
      - rd_out of SRAM i on bits [39i+38:39i]; a read requested in cycle t is
        there in cycle t+2
+
+Floorplan
+---------
+
+The ten macros stand upright along the north edge, never rotated. A
+fakeram7_2048x39 is 20.33 um wide and 166.6 um tall, with every pin on its
+west edge, so we place them in pairs whose pin edges face a shared channel:
+the west macro of a pair is mirrored (MY) and the east one is R0. The
+influence pair is westmost, beside the AHB-Lite slave and the BIST, and the
+eight banks follow in order. Each bank's input registers sit in its channel
+beside its pins. The read selects and the lane input registers sit under the
+middle of the bank row, so the farthest rd_out pin (bank0 and bank7) is about
+167 um from them.
+
+The south band, below the macro row, holds the logic: the lanes and
+split-scale-merge units in the middle, pack and unpack along the grid pins.
+The west edge carries the clocks, resets, AHB-Lite and test pins, and a west
+margin of 25 um keeps it free of macros.
+
+The south edge carries the 260 grid pins in the neighbour's order: from the
+west, gin_valid, gin_ready, gout_valid and gout_ready, then grid-in sample 0,
+grid-out sample 0, grid-in sample 1 and so on to sample 7, bit 0 westmost
+within a sample. Grid-out sample k therefore sits beside grid-in sample k.
+``constraints/pin_order.txt`` lists the order.
+
+Sizes
+~~~~~
+
+The outline is a rectangle 1.4 times as wide as tall at 53% utilization,
+counting standard cells and macros over the core area. With A the standard
+cell area of the scan netlist and 33,871 um2 for the ten macros:
+
+* core area = (A + 33,871) / 0.53
+* core height H = sqrt(core area / 1.4), core width W = 1.4 H
+* channel width = (W - 25 - 10 x 20.33) / 5, at least 12 um
+* logic band height = H - 166.6 um less the macro halo
+
+The channel is at least 12 um only if W is at least 288.3 um, that is, if A
+is at least 6,930 um2. The outline is fixed at RTL freeze from the scan
+netlist's cell area. Until then the flow derives it from the current netlist
+in the same way.
+
+Timing budget
+-------------
+
+At the slow corner a core cycle of 1,000 ps loses 30 ps of uncertainty, about
+40 ps of flop setup and about 25 ps of skew, which leaves about 900 ps per
+stage. The 5% late derate takes about 45 ps of a full-cycle path.
+
+The bank read is the tightest one-cycle path: 218 ps of access, 240 ps with
+the 10% derate of the macro's typical-only view, about 167 um of buffered
+wire and the 8:1 read select, about 450 ps in all. A real macro at the slow
+corner would be slower (about 305 ps if it scaled like the cells), so every
+figure that rests on the macro's typical-only view is an estimate. The SRAM
+clock pins hang on the register tree about 40 ps early, which adds read
+margin.
+
+At the fast corner the early SRAM clock shrinks to about 22 ps and does not
+cover the macro's 50 ps input hold by itself. The bank input registers are
+LVT, and each SRAM input has room for one hold delay cell.
+
+The grid ports spend 400 ps of the cycle outside, so every grid port is a flop
+at the pin and ready is registered behind a skid buffer. The AHB-Lite ports
+spend 1.25 ns of the 2.5 ns fabric cycle outside and are also flops at the
+pins.
+
+Power grid
+----------
+
+Bumps sit on a 50 um pitch, VDD and VSS alternating. The grid has M1 and M2
+rails, M5 and M6 straps that also tie the macros' M4 rails, M7 straps, and M8
+and M9 as a mesh under the bumps. Signals stay on M1 to M7. The logic band
+draws most of the current, so the M5 to M7 straps run at one pitch across it,
+offset from the south pin tracks, and only a strip a few um deep at the pin
+edge is thinner.
+
+The specification's limit is 3% of the supply at 1.25 times the virus's power.
+Static drop is linear in current, so this is 2.4% at the virus's power, which
+is how sign-off judges it. Each bump feeds the M9 straps under its pad. A busy
+SRAM counts 3 mW and an idle one 0.2 mW. The macro's Liberty already carries
+about 2.8 mW at 1 GHz, so once the first virus power run reports each SRAM's
+own figure, the figure added on top becomes 3 mW less it.

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults with a failing case. A second review of the
+plan, by reading alone, added the cases S1 to S5. Each row gives the fix that
+the specification now carries and the test or run that covers it. A run named
+``+test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A virus grid A(-1)^(x+y+z) packs to a value constant along x and
+       leaves one nonzero bin after the z pass, so the multipliers idle in
+       five of seven passes and the virus draws less than the workload.
+     - high
+     - Virus samples are full scale with signs in a pseudo-random order over
+       the raster index, G is full scale, shifts come from the model.
+     - The model prints nonzero words per pass for the virus and the
+       workload; ``+test=virus``; virus and workload power compared pass by
+       pass.
+   * - R2
+     - The kit's SRAM model ORs each write into the old word and reads X
+       after an idle cycle, so a load over unknown memory stays X and March
+       C- fails on good macros.
+     - high
+     - Own model of fakeram7_2048x39 (plain overwrite, read defined only
+       after an enabled read, injectable stuck-at), named as the macro's
+       model for sign-off. rd_out is used only after an enabled read.
+     - ``+test=bist``, ``+test=bist_fault``, every convolution run, the
+       assertion in the crossbar, gate-level runs.
+   * - R3
+     - Unpack rounds 262,143 to 32,768, which wraps to -32,768. Conjugating
+       an imaginary part of -262,144 gives -262,144 again.
+     - high
+     - Unpack clamps after rounding. Inverse passes swap real and imaginary
+       parts. Negations in split-scale-merge are one bit wider. Saturation is
+       symmetric to +-262,143.
+     - ``+test=scaling`` with the dc case at -32,768 (-262,144 into the x
+       pass) and the sat case (262,143 into unpack), bit-exact.
+   * - R4
+     - A gated skid buffer holding gout_valid = 1 sees no edge through a core
+       reset and drives a stale beat after release. At power-up the gate's
+       enable is X.
+     - high
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - ``+test=core_reset`` (gout_ready low for 1,000 cycles in an unload,
+       then a core reset); the four-state run from power-up.
+   * - R5
+     - Qualifying ahb_hreadyout by the reset synchronizer makes a path from
+       rst_fabric_n to a port, and an address phase in the first cycle after
+       release is dropped with OKAY.
+     - high
+     - Outputs come from flops. No reset-to-output path. A transfer in the
+       fabric's reset window gets ERROR. The interface document gives the
+       window.
+     - ``+test=fabric_reset`` (reset during a wait state, an access in the
+       first cycle after the window); the constrained timing check.
+   * - R6
+     - A full-scale DC x line reaches 524,272 at the fourth butterfly, before
+       an end-of-pass shift could act, and the sticky bit stays clear.
+     - medium
+     - An optional right shift per butterfly stage with rounding, saturation
+       and the sticky bit at each point.
+     - ``+test=scaling`` (dc, checker and sat cases), bit-exact with
+       SATURATED matching the model.
+   * - R7
+     - The fabric holds START high through a core reset, so after release the
+       core starts the abandoned convolution. A two-phase toggle replays
+       after any odd count.
+     - medium
+     - Four-phase handshake. The fabric sees the core's reset, drops the
+       request and answers ERROR. The core ignores a request until it has
+       seen it low once.
+     - ``+test=handshake`` (core reset 0 to 6 core cycles after each
+       command).
+   * - R8
+     - Table load, BIST, start gives G = 0 everywhere and an all-zero result
+       with no status.
+     - medium
+     - TABLE_LOADED, cleared by the BIST and set by a complete load. A start
+       without it gets ERROR.
+     - ``+test=table`` (load, BIST, start refused, reload, convolution
+       checked).
+   * - R9
+     - The macro's Liberty already gives about 2.8 mW at 1 GHz with no
+       condition on ce_in, so 3 mW on top counts each SRAM twice.
+     - medium
+     - SRAM clocks gated while idle. The added 3 mW is conservative until
+       the first virus power run reports each SRAM's Liberty power.
+     - Virus power run with each SRAM's power, busy and idle (open).
+   * - R10
+     - Sparse M5 to M7 straps over the logic band put most of the 18.9 mV
+       limit in the rails.
+     - medium
+     - One M5 to M7 pitch across the logic band, sized from the multipliers'
+       current density, thinner only at the pin edge. Full grid from the
+       first floorplan.
+     - Global-route overflow on M5 to M7 with the full grid in; static IR on
+       the virus (open).
+   * - R11
+     - The early SRAM clock alone does not cover the macro's 50 ps input hold
+       at FF.
+     - medium
+     - LVT bank input registers and room for one hold cell on each SRAM
+       input.
+     - FF hold on every fakeram7_2048x39 input pin after the clock tree, in
+       both modes (open).
+   * - R12
+     - The macro row fits the core only if the cell area is at least
+       6,930 um2.
+     - medium
+     - Channel width derived from the frozen outline, at least 12 um.
+     - The floorplan check in CI, seen to fail on a narrow outline.
+   * - R13
+     - Choosing LANES = 4 to approach 48,000 cells doubles the lanes where 2
+       meets the cycle limit.
+     - medium
+     - No change. The bank-schedule enumerator must prove LANES = 4 before it
+       is chosen.
+     - The enumerator at LANES = 4; conv_cycles at the chosen LANES.
+   * - S1
+     - A core reset alone in mid-load leaves the neighbour on beat 1,000 while
+       the engine restarts at beat 0, so every later grid is shifted with no
+       error.
+     - high
+     - A core reset sets RESTART_REQUIRED. START gets ERROR until software
+       confirms with CTRL.STREAM_RESTART that the neighbour restarted both
+       streams at beat 0.
+     - ``+test=core_reset``.
+   * - S2
+     - A reset synchronizer's output falling mid-cycle reaches flop D inputs
+       and clock gate enables asynchronously, so a table write can be torn
+       and a gate can glitch.
+     - high
+     - Two plain flops follow each reset synchronizer. Only their output is
+       used for synchronous resets and clock gate enables.
+     - ``+test=handshake`` (reset just before a core edge during a table
+       write, then reload); the crossings check (reset scheme).
+   * - S3
+     - A fabric reset clears the configuration while the core is capturing a
+       start, so the convolution runs on a mixture of old and cleared shifts.
+     - high
+     - The core waits three cycles after capturing and samples the request
+       again, and acts only if it is still high.
+     - ``+test=fabric_reset`` (reset during a start's crossing).
+   * - S4
+     - A core reset shorter than a fabric cycle is never seen by the fabric,
+       which waits forever for an acknowledge, so the bus hangs.
+     - high
+     - The core's reset is stretched to at least eight core cycles and sent
+       to the fabric from a flop.
+     - ``+test=core_reset`` (short pulse during a command).
+   * - S5
+     - A core reset in the middle of a table reload leaves TABLE_LOADED set,
+       so the next start mixes two tables.
+     - medium
+     - A write to INFL_ADDR starts a load and clears the bit. Only 2,601
+       accepted writes in order set it. A core reset clears it.
+     - ``+test=table`` and ``+test=core_reset``.
