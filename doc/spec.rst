@@ -47,9 +47,15 @@ stays in the banks for the whole convolution and every pass works in place.
      - 4,096 beats, four complex values from four banks each
      - 4,096
 
-The sum is 74,264 cycles. With a few cycles of control between phases and the
-start handshake, one convolution takes about 74,400 cycles against the limit
-of 80,000. At LANES = 4 every pass and the fused pass take half as long.
+The sum is 74,304 cycles, as the schedule below gives them (the fused pass
+ends 26 cycles after its last read). With a few cycles of control between
+phases and the start handshake, one convolution takes about 74,450 cycles
+against the limit of 80,000.
+
+At LANES = 4 the FFT passes take half as long, but the fused pass cannot keep
+its banks apart in the item order below: the enumerator finds two accesses to
+one bank in 1,941 of its 8,222 cycles, and no write delay from 23 to 259
+cycles clears them. LANES therefore stays 2.
 
 Number formats
 --------------
@@ -58,7 +64,7 @@ A bank word holds one complex value: the real part in bits [37:19] and the
 imaginary part in bits [18:0], each a 19-bit two's complement integer. Bit 38
 is written 0 and never read.
 
-We use three helper operations on integers:
+Three operations on integers are used throughout:
 
 * ``sat(v)`` clamps v to the symmetric range -262,143 to +262,143. A clamp
   sets the saturation sticky bit.
@@ -169,7 +175,8 @@ Merge:
 * ``Z2 = (sat(Ey.re + Oy.im), sat(Oy.re - Ey.im))`` is written to k'
 
 Ey and Fy cannot leave the 19-bit range, so they need no clamp. A
-self-mirrored item writes Z1 alone. The same equations serve the kx = 0 and
+self-mirrored item writes Z1 alone, and a clamp of its unwritten Z2 does not
+count. The same equations serve the kx = 0 and
 kx = 8 planes: for kx = 0, X2 is the bin (16, -ky, -kz), so the kx = 16 plane
 of the real transform is scaled by the second value of the kx = 0 word.
 
@@ -186,7 +193,145 @@ Saturation
 
 The sticky bit STATUS.SATURATED is cleared when a convolution starts and set
 by any clamp above during it. The model reports the same bit and, for each
-pass, the number of clamps and the number of nonzero words.
+pass, the number of clamps (one for each clamped real or imaginary part) and
+the number of nonzero words.
+
+A rotation of a full-scale value can leave the range even with every shift
+bit set, since its magnitude grows by up to the square root of two. Full-scale
+random grids therefore clamp in the x pass whatever the shifts.
+
+Accuracy
+~~~~~~~~
+
+With Nf bits of SHIFT_FWD and Ni bits of SHIFT_INV set, the output grid is
+
+``out = 2**(14 - Nf - Ni) * ifft3(fft3(s) * G / 65,536)``
+
+where s is the input grid, G the influence function over the whole spectrum and
+ifft3 the normalized inverse. Pack multiplies by 8 and unpack divides by 8. The
+forward passes give the unnormalized DFT of the 16x32x32 packed grid divided by
+2**Nf. The split gives the real transform's bins with no further factor, and the
+merge returns the packed spectrum of the scaled bins, also with no factor. The
+inverse passes give 16,384 = 2**14 times the normalized inverse divided by 2**Ni.
+All 28 shift bits set therefore give 2**-14, and exactly 14 give unit gain.
+
+We measured the model on the test grids against that expression in double
+precision. Errors are in output LSBs.
+
+.. list-table:: Accuracy on the test grids
+   :header-rows: 1
+
+   * - case
+     - SHIFT_FWD
+     - SHIFT_INV
+     - scale
+     - clamps
+     - peak
+     - max error
+     - at
+     - max error beyond 8 of the origin
+     - RMS error
+     - mean error
+     - SNR (dB)
+   * - checker
+     - 0x3FFF
+     - 0x0000
+     - 1
+     - 0
+     - 8,192
+     - 0.2
+     - x=0 y=0 z=0
+     - 0.2
+     - 0.25
+     - +0.000
+     - 90.3
+   * - dc
+     - 0x3FFF
+     - 0x0000
+     - 1
+     - 0
+     - 16,384
+     - 0.5
+     - x=0 y=0 z=0
+     - 0.5
+     - 0.50
+     - +0.500
+     - 90.3
+   * - dc_neg
+     - 0x3FFF
+     - 0x0000
+     - 1
+     - 16384
+     - 16,384
+     - 0.0
+     - x=0 y=0 z=0
+     - 0.0
+     - 0.00
+     - +0.000
+     - inf
+   * - random
+     - 0x2AAF
+     - 0x2AA8
+     - 0.5
+     - 9
+     - 18,280
+     - 67.4
+     - x=19 y=2 z=7
+     - 67.4
+     - 25.56
+     - +0.144
+     - 46.6
+   * - virus
+     - 0x156F
+     - 0x0A55
+     - 0.5
+     - 1001
+     - 16,383
+     - 6772.3
+     - x=13 y=24 z=1
+     - 6772.3
+     - 932.20
+     - +10.146
+     - 24.9
+   * - workload_a
+     - 0x2988
+     - 0x2100
+     - 128
+     - 0
+     - 16,817
+     - 29.0
+     - x=31 y=0 z=0
+     - 5.0
+     - 1.45
+     - +0.108
+     - 70.6
+   * - workload_b
+     - 0x1A90
+     - 0x2008
+     - 128
+     - 0
+     - 23,724
+     - 28.4
+     - x=31 y=0 z=0
+     - 9.0
+     - 1.36
+     - +0.112
+     - 75.6
+
+The largest errors lie at and around the origin. half() rounds every odd sum up,
+so each shifted stage adds about a quarter LSB. In the forward passes this bias
+is close to a constant over the spectrum, and the scale step turns it into a
+copy of the kernel at the origin, which is a single spike for a flat G and a
+smooth blob for the Ewald table.
+
+Clamps cost far more than rounding, because the error of each clamp spreads
+along whole lines in the later passes. The random and virus grids clamp by
+design. A rotation of a full-scale value can leave the range even with every
+shift bit set, which is why the virus clamps in its x pass.
+
+We left out sat, whose exact result lies far outside the sample range.
+
+The figures were produced by ``python3 model/accuracy.py``.
 
 Influence table
 ---------------
