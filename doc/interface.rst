@@ -112,8 +112,8 @@ beat b holds the samples with raster index 8b to 8b+7, where the raster index
 is x + 32y + 1024z.
 
 A convolution takes exactly 4,096 grid-in beats and gives exactly 4,096
-grid-out beats. gin_ready is low until a convolution starts, is high during the
-load whenever the input skid buffer has room, and falls after the 4,096th beat.
+grid-out beats. gin_ready is low until a convolution starts, is high through the
+load, and falls after the 4,096th beat.
 A beat offered before the start waits. Grid-out beats follow once every pass
 is done. gout_ready may be held low for any time, and the engine waits. The
 convolution ends when the 4,096th grid-out beat moves.

@@ -469,7 +469,7 @@ Units
    * - phase sequencer, configuration shadow
      - spinet_seq
      - clk_core
-   * - stream pack, grid-in skid buffer
+   * - stream pack, grid-in port register
      - spinet_pack
      - clk_core
    * - stream unpack, rounding, grid-out skid buffer
@@ -500,6 +500,15 @@ port l. In the fused pass lane l reads A on port 2l and B on port 2l+1 and
 writes Z1 and Z2 on the same ports. Pack uses write ports 0 to 3 and unpack
 read ports 0 to 3. Each bank's input register (enable, write enable, address
 and data) is the last flop before the macro and is placed beside its pins.
+
+The banks take every grid-in beat in the cycle after it arrives, so pack never
+stalls and needs no skid buffer: gin_ready is a flop that depends only on the
+phase and the beat count. Unpack reads a beat only when its output buffer
+(the grid-out register and four entries) has room for it, and a credit
+returns in the cycle in which a beat leaves, so it keeps full rate and no
+adder lies on the gout_ready path. The write-back addresses of a pass come
+from a second copy of the address generator, started D cycles after the
+first.
 
 Read path and lane timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,7 +801,7 @@ cover the macro's 50 ps input hold by itself. The bank input registers are
 LVT, and each SRAM input has room for one hold delay cell.
 
 The grid ports spend 400 ps of the cycle outside, so every grid port is a flop
-at the pin and ready is registered behind a skid buffer. The AHB-Lite ports
+at the pin and both ready signals are flops. The AHB-Lite ports
 spend 1.25 ns of the 2.5 ns fabric cycle outside and are also flops at the
 pins.
 
