@@ -19,24 +19,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "spinet_fft_tb",
-    "files": ["tb/spinet_fft_tb.sv"],
+    "files": [
+      "tb/spinet_fft_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=virus"]
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=stalls +seed=1",
+      "+test=scaling",
+      "+test=ahb",
+      "+test=table",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=bank5:1234:17:1",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=handshake"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/spinet_model.py",
-  "macros": ["fakeram7_2048x39"],
+  "macros": [
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/spinet_fft.func.sdc"]},
-  "goal": {"figure": "bench_conv_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/spinet_fft.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_conv_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

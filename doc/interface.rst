@@ -105,8 +105,8 @@ Grid ports
 ----------
 
 Both grid ports are valid/ready streams on clk_core. A beat moves at a rising
-edge at which valid and ready are both high. gout_data is held while
-gout_valid is high and gout_ready low. Sample k of a beat is on bits
+edge at which valid and ready are both high. Once gout_valid is high, it
+and gout_data hold until the beat moves. Sample k of a beat is on bits
 [16k+15:16k], as a 16-bit two's complement value. Beats run in raster order:
 beat b holds the samples with raster index 8b to 8b+7, where the raster index
 is x + 32y + 1024z.
@@ -188,7 +188,9 @@ gets the ERROR response and changes nothing.
      - [31:16] G(kx, ky', kz'), [15:0] G(16 - kx, ky', kz')
 
 A write to a read-only register gets ERROR. Bits above a register's fields
-read 0 and ignore writes.
+read 0 and ignore writes, and CTRL bits above bit 2 do not count as commands.
+After a fabric reset every STATUS bit reads 0 except BUSY, BIST_BUSY and
+CORE_IN_RESET, which follow the core.
 
 STATUS
 ~~~~~~
@@ -206,6 +208,9 @@ STATUS
 * SATURATED is the saturation sticky bit of the last convolution (see the
   specification). It is cleared when a convolution starts.
 * CORE_IN_RESET is the core's reset state as the fabric sees it.
+* BUSY, BIST_BUSY, BIST_DONE, BIST_RESULT and SATURATED are core levels. A
+  core reset clears them, so a BIST abandoned by a core reset ends with
+  BIST_DONE clear and no interrupt.
 * RESTART_REQUIRED is set when the fabric sees the core enter reset while the
   fabric itself is out of reset. It is cleared by CTRL.STREAM_RESTART and by a
   fabric reset. A fabric reset starts with the core assumed in reset, so a
@@ -248,7 +253,7 @@ ERROR and no command. A write of zero is accepted and does nothing.
      - ERROR, no change
      - sets the address, clears TABLE_LOADED and restarts the load count
    * - INFL_DATA write
-     - not CORE_IN_RESET, BUSY or BIST_BUSY
+     - not CORE_IN_RESET, BUSY or BIST_BUSY, INFL_ADDR at most 2,600
      - ERROR, no change, address not advanced
      - writes the word at INFL_ADDR, then INFL_ADDR advances by one
    * - INFL_DATA read
@@ -257,8 +262,9 @@ ERROR and no command. A write of zero is accepted and does nothing.
      - returns the word at INFL_ADDR, then INFL_ADDR advances by one
 
 Accesses to CTRL and INFL_DATA take wait states (ahb_hreadyout low) while the
-command crosses to the core and back, typically four to eight clk_fabric
-cycles. Every other access completes with no wait state. An ERROR response is
+command crosses to the core and back, typically six or seven clk_fabric
+cycles. A write to INFL_ADDR takes one wait state, in which its value is
+checked. Every other access completes with no wait state. An ERROR response is
 the usual two cycles: ahb_hreadyout low with ahb_hresp high, then both high.
 It may follow wait states. A write that gets ERROR changes nothing. A read that
 gets ERROR returns undefined data.
@@ -267,15 +273,17 @@ If the core enters reset while a command waits for it, the fabric drops the
 request and answers ERROR. A table write so answered may or may not have
 reached the SRAM.
 
-The interrupt ahb_irq is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit,
-from a flop. CONV_DONE is set when BUSY falls after a convolution, and
+The interrupt ahb_irq is high when any bit is set in both IRQ_STATUS and
+IRQ_ENABLE. It comes from a flop. CONV_DONE is set when BUSY falls after a convolution, and
 BIST_DONE when BIST_BUSY falls.
 
 Resets
 ------
 
 A reset pin's fall reaches its domain's logic two or three rising edges of its
-clock later, and its rise on the fourth rising edge after it. We call the
+clock later, so the port flops (gin_ready, gout_valid) are low from the third
+or fourth rising edge after the fall. Its rise reaches the logic on the fourth
+rising edge after it. We call the
 cycles in between the domain's reset window.
 
 .. list-table:: Reset outcomes
@@ -293,8 +301,9 @@ cycles in between the domain's reset window.
      - ERROR until software writes STREAM_RESTART, after having the
        neighbour restart both streams at beat 0, and reloads the table.
    * - core reset during a command's wait states
-     - ERROR. A START is not replayed after the core's reset ends, because
-       the core ignores a request until it has seen it low.
+     - ERROR. A START either never reaches the core or starts a convolution
+       that the reset abandons. It is not replayed after the core's reset
+       ends, because the core ignores a request until it has seen it low.
    * - core reset, however short
      - The core holds itself in reset for at least eight core cycles after the
        synchronized reset ends, so the fabric always sees CORE_IN_RESET.
@@ -305,7 +314,9 @@ cycles in between the domain's reset window.
    * - fabric reset during a command's wait states
      - The command is dropped before the core acts on it, or completed with
        the data that was held before the reset; the core never acts on a
-       mixture. The access gets ERROR.
+       mixture. If the reset reaches the fabric before the acknowledge, the
+       access gets ERROR even where the core has acted, and BUSY shows a
+       convolution that started.
    * - transfer in the fabric's reset window
      - ERROR, and nothing changes. ahb_hreadyout is high outside the
        response.
