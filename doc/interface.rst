@@ -261,10 +261,21 @@ ERROR and no command. A write of zero is accepted and does nothing.
      - ERROR
      - returns the word at INFL_ADDR, then INFL_ADDR advances by one
 
-Accesses to CTRL and INFL_DATA take wait states (ahb_hreadyout low) while the
-command crosses to the core and back, typically six or seven clk_fabric
-cycles. A write to INFL_ADDR takes one wait state, in which its value is
-checked. Every other access completes with no wait state. An ERROR response is
+START, BIST_START and INFL_DATA accesses take wait states (ahb_hreadyout
+low) while the command crosses to the core and back: six to eight clk_fabric
+cycles for a command, and up to ten for an INFL_DATA access that follows
+another one back to back. Every other write to CTRL and every write to
+INFL_ADDR takes one wait state, in which the write data is checked. A refused
+INFL_DATA access, an unmapped, misaligned or wrongly sized access and a write
+to a read-only register get ERROR with no wait state. Every other access
+completes with no wait state.
+
+While the fabric is held in reset, every transfer gets ERROR. The window ends
+at the fourth rising edge of clk_fabric after rst_fabric_n rises. The core's
+reset ends twelve core edges after rst_core_n rises (four for the
+synchronizer and eight of stretch), and the fabric sees CORE_IN_RESET clear
+two or three fabric edges later. Commands that need the core get ERROR with
+no wait state until then. An ERROR response is
 the usual two cycles: ahb_hreadyout low with ahb_hresp high, then both high.
 It may follow wait states. A write that gets ERROR changes nothing. A read that
 gets ERROR returns undefined data.
