@@ -526,13 +526,28 @@ FFT lane
 ~~~~~~~~
 
 The lane is a single-path delay feedback pipeline of five radix-2 stages with
-feedback delays 16, 8, 4, 2 and 1, three coefficient multipliers (after
-stages 1, 2 and 3) and multiplexers for the trivial rotations, followed by a
-reorder buffer that returns each line in natural order. The 19x19-bit
-multiplies are pipelined over three stages. The lane runs every cycle while
-its clock is enabled, and takes one value per cycle from the first element of
-a pass to its last. It keeps running for the pass's drain, so the last line
-leaves with the same latency.
+feedback delays 16, 8, 4, 2 and 1, followed by a reorder that returns each
+line in natural order. The non-trivial rotation after stage 1 (32 points) and
+the one after stage 2 (16 points) never occur in the same line, so one
+coefficient rotator serves both places and trades places with a -j
+multiplexer as the line size changes. After stage 3 the rotations by W^4 and
+W^12 are two constant multiplications. The rotator's 19x19-bit products are
+pipelined over three stages. The lane's own latency is 70 cycles for 32 points
+and 54 for 16, and a delay before its output register pads it to exactly 93
+and 77. The reorder uses two bit-swap stages holding 21 words, not a full
+line buffer with a read multiplexer.
+
+The lane runs every cycle while its clock is enabled and takes one value per
+cycle from the first element of a pass to its last. It keeps running for the
+pass's drain, so the last line leaves with the same latency. Its ``sat``
+output is registered and rises two cycles after the clamp (one cycle in the
+split-scale-merge unit), which the sequencer's sticky bit allows for because
+it stays open until the drain ends.
+
+About 93 words are in flight in a lane at any time, so its flop count is set
+by the schedule's latency rather than by the arithmetic. The delay lines store
+every other word inverted, because the library's small flops have only an
+inverted output.
 
 Split-scale-merge
 ~~~~~~~~~~~~~~~~~
