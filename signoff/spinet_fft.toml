@@ -23,3 +23,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# PORTS
+# The grid and fabric budgets are the locked ones. The rest (scan and test pins) are held to the grid budget, and
+# every port to the driver and load that the constraints set.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_in[16]"
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out[16]"
+output_ns = [0.0, 1.0]

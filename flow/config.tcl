@@ -1,0 +1,96 @@
+# DESIGN
+set design_name spinet_fft
+set design_lanes 2
+set flow_threads 8
+set func_sdc constraints/spinet_fft.func.sdc
+set shift_sdc constraints/spinet_fft.shift.sdc
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master fakeram7_2048x39
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $lib_dir/$macro_master.lib
+set vt_flavours {L R SL}
+set cell_lefs {}
+foreach vt $vt_flavours {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# The macro comes last, because the first library read sets the time unit.
+foreach {corner tag} {slow SS fast FF} {
+    set ${corner}_libs {}
+    foreach vt $vt_flavours {
+        foreach family {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+            lassign [split $family _] name date
+            lappend ${corner}_libs $lib_dir/asap7sc7p5t_${name}_${vt}VT_${tag}_nldm_${date}.lib.gz
+        }
+        lappend ${corner}_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    lappend ${corner}_libs $macro_lib
+}
+
+# CELL CHOICE
+# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set synth_dont_use_cells [concat $dont_use_cells {SDF*}]
+set slvt_max_share 0.35
+
+# FLOORPLAN
+set core_utilization 0.53
+set utilization_tolerance 0.03
+set core_aspect 1.4
+set aspect_tolerance 0.02
+set core_margin 2.16
+# Scan is counted exactly from the flops to be swapped. Taps, port buffers and repair took 7% on top of the
+# scan netlist at placement.
+set repair_allowance 1.07
+# Width and height of the core in um once the outline is frozen; empty derives it from the netlist.
+set core_outline {}
+set site_name asap7sc7p5t
+set west_margin 25.0
+set min_channel 12.0
+set macro_halo 2.0
+set macro_order {infl0 infl1 bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_order_file constraints/pin_order.txt
+set west_pin_layer M4
+set south_pin_layer M5
+set south_pin_clearance 0.2
+set west_pins {clk_core rst_core_n clk_fabric rst_fabric_n ahb_* scan_en test_mode scan_in* scan_out*}
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_pitch 5.4
+set m5_width 0.12
+set m6_width 0.288
+set m7_width 1.088
+set m7_pitch 10.8
+set mesh_width 1.6
+set bump_pitch 50.0
+set m8_pitch 25.0
+set south_strip_depth 3.0
+set south_strip_m5_width 0.048
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+
+# PLACEMENT
+set place_density 0.55
+set setup_margin 0.0
+
+# SCAN
+set core_chains 16
+set fabric_chains 1
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set synchronizer_first_stage {*stage1_q*}

@@ -1,0 +1,66 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# M6 starts above the south pin strip. M9 pairs run under the bump columns, and M8 pairs under the bump rows and
+# halfway between them, which keeps the drop along M7 small.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $strap_pitch -offset [expr {$south_strip_depth + 0.3}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+set mesh_spacing $mesh_width
+set mesh_offset [expr {$bump_pitch / 2 - ($mesh_width + $mesh_spacing) / 2 - $core_margin}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
+add_pdn_connect -grid core -layers {M1 M2}
+# Single cuts from the rails keep every via inside the thinner straps of the pin strip.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -max_rows 1
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches keep the via arrays inside the V6 spacing rule and the M8 to M9 array legal in the GDS.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $m8_m9_cut_pitch $m8_m9_cut_pitch]
+
+# MACRO GRID
+# The macros' M4 rails meet the core's M5 straps that cross them.
+define_pdn_grid -name macros -macro -cells $macro_master -halo $macro_halo -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# SOUTH PIN STRIP
+# Along the south pins M5 narrows and M6 and M7 stay out, so that the pins' M5 tracks reach the cells freely.
+set block [ord::get_db_block]
+set strip_top [to_dbu [expr {$core_lly + $south_strip_depth}]]
+set strip_half_width [to_dbu [expr {$south_strip_m5_width / 2}]]
+set cut_boxes {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] in {M5 M7} && [$box yMin] < $strip_top} {
+                lappend cut_boxes [list $swire $box]
+            }
+        }
+    }
+}
+foreach entry $cut_boxes {
+    lassign $entry swire box
+    set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+    odb::dbSBox_destroy $box
+    if {$y_max > $strip_top} {
+        odb::dbSBox_create $swire $layer $x_min $strip_top $x_max $y_max STRIPE
+    }
+    if {[$layer getName] eq "M5"} {
+        set center [expr {($x_min + $x_max) / 2}]
+        odb::dbSBox_create $swire $layer [expr {$center - $strip_half_width}] $y_min \
+            [expr {$center + $strip_half_width}] $strip_top STRIPE
+    }
+}
+puts "Power grid: [llength $cut_boxes] M5 and M7 straps narrowed or stopped at the south pin strip"
+check_power_grid -net VDD
+check_power_grid -net VSS
