@@ -69,6 +69,7 @@ module spinet_ahb #(
   logic [1:0]  op_q;
   logic [31:0] hrdata_q;
   logic        irq_q;
+  logic        rst_held_q;        // the fabric reset was already high a cycle ago
 
   // Registers
   logic [1:0]  irq_status_q;
@@ -139,7 +140,13 @@ module spinet_ahb #(
     infl_addr_write = 1'b0;
     command_complete = 1'b0;
 
-    if (in_error_first) begin
+    if (rst && rst_held_q) begin
+      // A wait has become an ERROR in the first reset cycle, so from the
+      // second the response depends on no state but the first error cycle.
+      // This also gives the pair a known value from power-up.
+      hreadyout_d = ~transfer;
+      hresp_d = transfer | in_error_first;
+    end else if (in_error_first) begin
       hresp_d = 1'b1;
     end else if (in_wait) begin
       hreadyout_d = 1'b0;
@@ -352,8 +359,10 @@ module spinet_ahb #(
   // FLOPS
 
   // The response flops have no reset: a transfer in the reset window still
-  // gets its ERROR response, and the state converges from any start.
+  // gets its ERROR response. From the second reset cycle their next state
+  // does not depend on their own unknown start.
   always_ff @(posedge clk) begin
+    rst_held_q <= rst;
     hreadyout_q <= hreadyout_d;
     hresp_q <= hresp_d;
     command_phase_q <= command_phase_d;

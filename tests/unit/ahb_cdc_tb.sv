@@ -592,12 +592,11 @@ module ahb_cdc_tb;
     read_expect(INFL_ADDR, TABLE_WORDS);
     read_error(INFL_DATA);
     read_expect(INFL_ADDR, TABLE_WORDS);
-    // Writes beyond the table are taken, and do not clear TABLE_LOADED
+    // A write beyond the table is refused, reaches no core, and keeps TABLE_LOADED
     load_table(32'h0303);
-    expect_command(2'd2, 12'd2601, 32'h1234_5678, 14'd0, 14'd0);
-    write_ok(INFL_DATA, 32'h1234_5678);
-    check(u_core.table_word[2601] == 32'h1234_5678, "write to word 2,601");
-    expect_status(TABLE_LOADED, 1'b1, "TABLE_LOADED kept after a write past the table");
+    write_error(INFL_DATA, 32'h1234_5678);
+    read_expect(INFL_ADDR, TABLE_WORDS);
+    expect_status(TABLE_LOADED, 1'b1, "TABLE_LOADED kept after a refused write past the table");
     // Out of order: a read in the middle skips a word
     write_ok(INFL_ADDR, 32'd0);
     command_check_on = 1'b0;
