@@ -41,3 +41,14 @@ input_ns = [0.0, 1.0]
 [[timing.port]]
 name = "scan_out[16]"
 output_ns = [0.0, 1.0]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "spinet_reset_sync"
+text = ["test_mode ? rst_n : stage2_q"]
+reason = "the reset bypass is taken only with test_mode high, in scan shift, which no functional run enters"
+
+[[coverage.exclude]]
+module = "spinet_seq"
+text = ["cmd_valid && state != IDLE"]
+reason = "the fabric refuses every command while the core is busy, in BIST or finishing a start, and a table access ends in IDLE before its acknowledge, so no command reaches the sequencer outside IDLE"
