@@ -531,10 +531,14 @@ line in natural order. The non-trivial rotation after stage 1 (32 points) and
 the one after stage 2 (16 points) never occur in the same line, so one
 coefficient rotator serves both places and trades places with a -j
 multiplexer as the line size changes. After stage 3 the rotations by W^4 and
-W^12 are two constant multiplications. The rotator's 19x19-bit products are
-pipelined over three stages. The lane's own latency is 70 cycles for 32 points
-and 54 for 16, and a delay before its output register pads it to exactly 93
-and 77. The reorder uses two bit-swap stages holding 21 words, not a full
+W^12 are two constant multiplications, with the constant split at bit 9. The
+rotator's coefficients are looked up a cycle ahead, and its products are
+pipelined over four stages: operands, partial products, combined halves and
+the rounded sum, which the clamp follows. The lane's own latency is 72 cycles
+for 32 points and 56 for 16, and a delay before its output register pads it
+to exactly 93 and 77. The lane registers its pass configuration as the first
+element of a pass enters, so the sequencer holds cfg_points32, cfg_inverse
+and cfg_shift from that cycle until the pass has drained. The reorder uses two bit-swap stages holding 21 words, not a full
 line buffer with a read multiplexer.
 
 The lane runs every cycle while its clock is enabled and takes one value per

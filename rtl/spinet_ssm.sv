@@ -150,14 +150,20 @@ module spinet_ssm (
   end
 
   // SPLIT MULTIPLIER (cycles 2 to 5, sums in 3 to 6)
-  logic signed [28:0] split_high;
-  logic signed [27:0] split_low;
+  // Each coefficient is cut into digits of 7, 6 and 6 bits, so that the
+  // product stage holds three short multiplications and the sum adds them.
+  logic signed [25:0] split_high;
+  logic signed [24:0] split_middle;
+  logic signed [24:0] split_low;
+  logic               split_restart;
   logic signed [38:0] split_acc;
 
   always_ff @(posedge clk) begin
-    split_high <= split_x * $signed(split_w[18:9]);
-    split_low <= split_x * $signed({1'b0, split_w[8:0]});
-    split_acc <= (step[3] || step[5] ? 39'sd65536 : split_acc) + (39'(split_high) <<< 9) + 39'(split_low);
+    split_high <= split_x * $signed(split_w[18:12]);
+    split_middle <= split_x * $signed({1'b0, split_w[11:6]});
+    split_low <= split_x * $signed({1'b0, split_w[5:0]});
+    split_restart <= step[2] || step[4];
+    split_acc <= (split_restart ? 39'sd65536 : split_acc) + (39'(split_high) <<< 12) + (39'(split_middle) <<< 6) + 39'(split_low);
   end
 
   // X1 AND X2 (F.re in cycle 5, F.im in cycle 7)
@@ -181,11 +187,13 @@ module spinet_ssm (
   end
 
   // SCALE MULTIPLIER (operands in cycles 5 to 8, products in 6 to 9)
-  // X1.re G1, X2.re G2, X1.im G1, X2.im G2
+  // X1.re G1, X2.re G2, X1.im G1, X2.im G2, with G cut into digits of 6, 5
+  // and 5 bits
   logic signed [19:0] scale_x;
   logic [15:0]        scale_g;
-  logic signed [28:0] scale_high;
-  logic signed [27:0] scale_low;
+  logic signed [25:0] scale_high;
+  logic signed [24:0] scale_middle;
+  logic signed [24:0] scale_low;
   logic signed [36:0] scale_full;
   logic signed [23:0] y_wide;
   logic signed [18:0] y;
@@ -195,12 +203,13 @@ module spinet_ssm (
   always_ff @(posedge clk) begin
     scale_x <= step[5] || step[7] ? x1 : x2_held;
     scale_g <= step[5] || step[7] ? g_pair[31:16] : g_pair[15:0];
-    scale_high <= scale_x * $signed({1'b0, scale_g[15:8]});
-    scale_low <= scale_x * $signed({1'b0, scale_g[7:0]});
+    scale_high <= scale_x * $signed({1'b0, scale_g[15:10]});
+    scale_middle <= scale_x * $signed({1'b0, scale_g[9:5]});
+    scale_low <= scale_x * $signed({1'b0, scale_g[4:0]});
   end
 
   always_comb begin
-    scale_full = (37'(scale_high) <<< 8) + 37'(scale_low) + 37'sd32768;
+    scale_full = (37'(scale_high) <<< 10) + (37'(scale_middle) <<< 5) + 37'(scale_low) + 37'sd32768;
     y_wide = 24'(scale_full >>> 16);
     y = clamp(y_wide);
   end
@@ -262,8 +271,10 @@ module spinet_ssm (
   logic signed [18:0] merge_s;
   logic signed [18:0] merge_x;
   logic signed [18:0] merge_w;
-  logic signed [28:0] merge_high;
-  logic signed [27:0] merge_low;
+  logic signed [25:0] merge_high;
+  logic signed [24:0] merge_middle;
+  logic signed [24:0] merge_low;
+  logic               merge_restart;
   logic signed [38:0] merge_acc;
 
   always_comb begin
@@ -280,9 +291,11 @@ module spinet_ssm (
     else begin
       merge_w <= step[12] ? merge_s : -merge_s;
     end
-    merge_high <= merge_x * $signed(merge_w[18:9]);
-    merge_low <= merge_x * $signed({1'b0, merge_w[8:0]});
-    merge_acc <= (step[13] || step[15] ? 39'sd65536 : merge_acc) + (39'(merge_high) <<< 9) + 39'(merge_low);
+    merge_high <= merge_x * $signed(merge_w[18:12]);
+    merge_middle <= merge_x * $signed({1'b0, merge_w[11:6]});
+    merge_low <= merge_x * $signed({1'b0, merge_w[5:0]});
+    merge_restart <= step[12] || step[14];
+    merge_acc <= (merge_restart ? 39'sd65536 : merge_acc) + (39'(merge_high) <<< 12) + (39'(merge_middle) <<< 6) + 39'(merge_low);
   end
 
   // Z (Oy.re in cycle 15 gives the imaginary parts, Oy.im in cycle 17 the

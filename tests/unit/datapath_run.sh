@@ -12,7 +12,7 @@ ${PYTHON:-python3} tests/unit/gen_datapath_vectors.py "$out" --seed "${SEED:-1}"
 status=0
 for unit in fft_lane:spinet_fft_lane ssm:spinet_ssm; do
   bench=${unit%%:*}_tb
-  verilator --binary --timing --assert -j 4 --threads 1 \
+  verilator --binary --timing --assert -j "${JOBS:-4}" --threads 1 \
     -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$bench" --Mdir "$out/obj_$bench" -o "$bench" \
     "tests/unit/$bench.sv" "$rtl/${unit#*:}.sv" \
