@@ -106,7 +106,9 @@ Grid ports
 
 Both grid ports are valid/ready streams on clk_core. A beat moves at a rising
 edge at which valid and ready are both high. Once gout_valid is high, it
-and gout_data hold until the beat moves. Sample k of a beat is on bits
+and gout_data hold until the beat moves. After the last beat of a
+convolution, gout_data holds that beat until the next convolution starts or a
+core reset. Sample k of a beat is on bits
 [16k+15:16k], as a 16-bit two's complement value. Beats run in raster order:
 beat b holds the samples with raster index 8b to 8b+7, where the raster index
 is x + 32y + 1024z.
@@ -277,7 +279,9 @@ synchronizer and eight of stretch), and the fabric sees CORE_IN_RESET clear
 two or three fabric edges later. Commands that need the core get ERROR with
 no wait state until then. An ERROR response is
 the usual two cycles: ahb_hreadyout low with ahb_hresp high, then both high.
-It may follow wait states. A write that gets ERROR changes nothing. A read that
+It may follow wait states. A write that gets ERROR changes nothing.
+ahb_hrdata changes only in the last cycle of a read that completes with
+OKAY. A read that
 gets ERROR returns undefined data.
 
 If the core enters reset while a command waits for it, the fabric drops the

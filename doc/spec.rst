@@ -281,6 +281,30 @@ precision. Errors are in output LSBs.
      - 25.56
      - +0.144
      - 46.6
+   * - rot_clamp
+     - 0x3FFC
+     - 0x2800
+     - 1
+     - 1
+     - 24,000
+     - 213.6
+     - x=2 y=31 z=31
+     - 203.0
+     - 4.28
+     - +0.123
+     - 32.8
+   * - ssm_edge
+     - 0x3FFF
+     - 0x0000
+     - 1
+     - 0
+     - 32,736
+     - 0.5
+     - x=1 y=1 z=0
+     - 0.5
+     - 0.36
+     - +0.094
+     - 96.2
    * - virus
      - 0x156F
      - 0x0A55
