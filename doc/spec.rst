@@ -68,7 +68,8 @@ Three operations on integers are used throughout:
 
 * ``sat(v)`` clamps v to the symmetric range -262,143 to +262,143. A clamp
   sets the saturation sticky bit.
-* ``half(v) = (v + 1) >> 1``, with an arithmetic shift, so halves round up.
+* ``half(v) = (v + ((v >> 1) & 1)) >> 1``, with an arithmetic shift, so an
+  odd v rounds to the even neighbour and halves carry no bias.
 * ``rot(v, w)`` rotates a complex value v by a coefficient w:
 
   ``re = sat((v.re*w.re - v.im*w.im + 2**16) >> 17)``
@@ -275,11 +276,11 @@ precision. Errors are in output LSBs.
      - 0.5
      - 9
      - 18,280
-     - 67.4
-     - x=19 y=2 z=7
-     - 67.4
+     - 67.5
+     - x=22 y=6 z=23
+     - 67.5
      - 25.56
-     - +0.144
+     - +0.092
      - 46.6
    * - rot_clamp
      - 0x3FFC
@@ -287,12 +288,12 @@ precision. Errors are in output LSBs.
      - 1
      - 1
      - 24,000
-     - 213.6
+     - 243.6
      - x=2 y=31 z=31
-     - 203.0
-     - 4.28
-     - +0.123
-     - 32.8
+     - 157.0
+     - 3.76
+     - +0.003
+     - 34.0
    * - ssm_edge
      - 0x3FFF
      - 0x0000
@@ -300,22 +301,22 @@ precision. Errors are in output LSBs.
      - 0
      - 32,736
      - 0.5
-     - x=1 y=1 z=0
+     - x=1 y=0 z=0
      - 0.5
-     - 0.36
-     - +0.094
-     - 96.2
+     - 0.35
+     - +0.062
+     - 96.3
    * - virus
      - 0x156F
      - 0x0A55
      - 0.5
-     - 1001
+     - 996
      - 16,383
-     - 6772.3
+     - 6771.3
      - x=13 y=24 z=1
-     - 6772.3
-     - 932.20
-     - +10.146
+     - 6771.3
+     - 932.18
+     - +10.060
      - 24.9
    * - workload_a
      - 0x2988
@@ -323,30 +324,30 @@ precision. Errors are in output LSBs.
      - 128
      - 0
      - 16,817
-     - 29.0
-     - x=31 y=0 z=0
-     - 5.0
-     - 1.45
-     - +0.108
-     - 70.6
+     - 4.8
+     - x=21 y=6 z=23
+     - 4.8
+     - 1.02
+     - +0.098
+     - 73.7
    * - workload_b
      - 0x1A90
      - 0x2008
      - 128
      - 0
      - 23,724
-     - 28.4
-     - x=31 y=0 z=0
-     - 9.0
-     - 1.36
-     - +0.112
-     - 75.6
+     - 5.1
+     - x=7 y=26 z=7
+     - 5.1
+     - 1.11
+     - +0.094
+     - 77.3
 
-The largest errors lie at and around the origin. half() rounds every odd sum up,
-so each shifted stage adds about a quarter LSB. In the forward passes this bias
-is close to a constant over the spectrum, and the scale step turns it into a
-copy of the kernel at the origin, which is a single spike for a flat G and a
-smooth blob for the Ewald table.
+half() rounds ties to even, so the shifted stages add no bias and the workloads
+show no spike at the origin. An earlier round-half-up half() left a copy of the
+kernel there, 29 LSBs high on the workloads. The mean error of about +0.1 LSB
+that is left comes from unpack, which rounds ties up; ties are one value in
+eight there.
 
 Clamps cost far more than rounding, because the error of each clamp spreads
 along whole lines in the later passes. The random and virus grids clamp by

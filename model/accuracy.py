@@ -76,11 +76,11 @@ def section(rows, skipped):
         lines.extend(f"     - {cell}" for cell in row[1:])
     lines += [
         "",
-        "The largest errors lie at and around the origin. half() rounds every odd sum up,",
-        "so each shifted stage adds about a quarter LSB. In the forward passes this bias",
-        "is close to a constant over the spectrum, and the scale step turns it into a",
-        "copy of the kernel at the origin, which is a single spike for a flat G and a",
-        "smooth blob for the Ewald table.",
+        "half() rounds ties to even, so the shifted stages add no bias and the workloads",
+        "show no spike at the origin. An earlier round-half-up half() left a copy of the",
+        "kernel there, 29 LSBs high on the workloads. The mean error of about +0.1 LSB",
+        "that is left comes from unpack, which rounds ties up; ties are one value in",
+        "eight there.",
         "",
         "Clamps cost far more than rounding, because the error of each clamp spreads",
         "along whole lines in the later passes. The random and virus grids clamp by",

@@ -32,7 +32,8 @@ class Tally:
 
 
 def half(value):
-    return (value + 1) >> 1
+    # round half to even
+    return (value + ((value >> 1) & 1)) >> 1
 
 
 def coefficient(exponent):

@@ -106,8 +106,22 @@ def test_most_negative_input_clamps_and_is_never_negated():
     assert out[0] == (-model.LIMIT, -model.LIMIT)
 
 
-def test_half_rounds_up():
-    assert [model.half(v) for v in (-3, -2, -1, 0, 1, 2, 3)] == [-1, -1, 0, 0, 1, 1, 2]
+def test_half_rounds_ties_to_even():
+    values = list(range(-7, 8))
+    assert [model.half(v) for v in values] == [-4, -3, -2, -2, -2, -1, 0, 0, 0, 1, 2, 2, 2, 3, 4]
+    assert [model.half(v) for v in values] == [round(v / 2) for v in values]
+    edges = np.array([-2 * model.LIMIT - 2, -2 * model.LIMIT - 1, 2 * model.LIMIT - 1, 2 * model.LIMIT])
+    assert list(model.half(edges)) == [-model.LIMIT - 1, -model.LIMIT - 1, model.LIMIT - 1, model.LIMIT]
+
+
+def test_half_is_unbiased():
+    rng = np.random.default_rng(13)
+    values = rng.integers(-4 * model.LIMIT, 4 * model.LIMIT + 1, size=1_000_000)
+    error = model.half(values) - values / 2
+    assert set(np.unique(error)) == {-0.5, 0.0, 0.5}
+    assert abs(error.mean()) < 2e-3
+    odd = values[values % 2 == 1]
+    assert np.count_nonzero(model.half(odd) % 2) == 0
 
 
 # SPLIT-SCALE-MERGE

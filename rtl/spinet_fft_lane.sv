@@ -40,15 +40,23 @@ module spinet_fft_lane (
     return value > 24'sd262143 || value < -24'sd262143;
   endfunction
 
+  // A shifted sum rounds half to even. The increment matters only for an odd
+  // total, where bit 0 of u and v differ, and bit 1 of the total then
+  // follows from bits 1 and 0 of the operands. It therefore enters as the
+  // adder's carry-in, with no second adder after the sum.
   function automatic logic signed [23:0] sum_part(input logic signed [18:0] u, input logic signed [18:0] v, input logic shift);
     logic signed [23:0] total;
-    total = 24'(u) + 24'(v) + {23'd0, shift};
+    logic               round;
+    round = shift && (u[1] ^ v[1]);
+    total = 24'(u) + 24'(v) + {23'd0, round};
     return shift ? total >>> 1 : total;
   endfunction
 
   function automatic logic signed [23:0] difference_part(input logic signed [18:0] u, input logic signed [18:0] v, input logic shift);
     logic signed [23:0] total;
-    total = 24'(u) - 24'(v) + {23'd0, shift};
+    logic               round;
+    round = shift && !(u[1] ^ v[1] ^ u[0]);
+    total = 24'(u) - 24'(v) + {23'd0, round};
     return shift ? total >>> 1 : total;
   endfunction
 

@@ -37,8 +37,19 @@ module spinet_ssm (
     return value > 24'sd262143 || value < -24'sd262143;
   endfunction
 
-  function automatic logic signed [23:0] half(input logic signed [23:0] value);
-    return (value + 24'sd1) >>> 1;
+  // Halves round half to even. The increment only matters for an odd
+  // result, whose bit 1 then follows from bits 1 and 0 of the operands, so
+  // it is the carry-in of the one adder.
+  function automatic logic signed [23:0] half_sum(input logic signed [18:0] u, input logic signed [18:0] v);
+    logic signed [23:0] total;
+    total = 24'(u) + 24'(v) + {23'd0, u[1] ^ v[1]};
+    return total >>> 1;
+  endfunction
+
+  function automatic logic signed [23:0] half_difference(input logic signed [18:0] u, input logic signed [18:0] v);
+    logic signed [23:0] total;
+    total = 24'(u) - 24'(v) + {23'd0, !(u[1] ^ v[1] ^ u[0])};
+    return total >>> 1;
   endfunction
 
   // cos and -sin of 2 pi kx / 32 with 17 fraction bits
@@ -109,10 +120,10 @@ module spinet_ssm (
   logic signed [18:0] split_s;
 
   always_comb begin
-    o_re_wide = half(24'(a_im) + 24'(b_im));
-    o_im_wide = half(24'(b_re) - 24'(a_re));
-    e_re_wide = half(24'(a_re) + 24'(b_re));
-    e_im_wide = half(24'(a_im) - 24'(b_im));
+    o_re_wide = half_sum(a_im, b_im);
+    o_im_wide = half_difference(b_re, a_re);
+    e_re_wide = half_sum(a_re, b_re);
+    e_im_wide = half_difference(a_im, b_im);
     split_twiddle = twiddle(kx_in);
     split_c = split_twiddle[37:19];
     split_s = split_twiddle[18:0];
@@ -236,8 +247,8 @@ module spinet_ssm (
 
   // Y1 and Y2 are within the clamp range, so these halves fit 19 bits
   always_comb begin
-    y_sum = half(24'(y_before) + 24'(y_last));
-    y_difference = half(24'(y_before) - 24'(y_last));
+    y_sum = half_sum(y_before, y_last);
+    y_difference = half_difference(y_before, y_last);
   end
 
   always_ff @(posedge clk) begin
