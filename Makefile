@@ -10,7 +10,8 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan place early equiv check-floorplan check pin-order model vectors vectors-check bench function test clean-flow FORCE
+.PHONY: all synth floorplan scan place cts route eco gds views picture signoff signoff-timing early equiv check-floorplan check \
+	pin-order model vectors vectors-check bench function own-checks test clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,6 +67,85 @@ place: $(FLOW)/4_place.odb
 $(FLOW)/4_place.odb: $(FLOW)/place.sum
 	$(call timed,$(call layout,flow/place.tcl,$(FLOW)/3_scan,$(FLOW)/4_place),place)
 
+# CLOCK TREE
+INPUTS_cts = $(FLOW)/4_place.odb $(FUNC_SDC) flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(TOOL_INPUTS)
+$(FLOW)/cts.sum: $(FLOW)/4_place.odb
+cts: $(FLOW)/5_cts.odb
+$(FLOW)/5_cts.odb: $(FLOW)/cts.sum
+	$(call timed,$(call layout,flow/cts.tcl,$(FLOW)/4_place,$(FLOW)/5_cts),cts)
+
+# ROUTING
+# The overflow table of the global route, by layer, is kept beside the stage's reports.
+INPUTS_route = $(FLOW)/5_cts.odb $(FUNC_SDC) flow/route.tcl flow/reports.tcl $(FLOW_COMMON) $(TOOL_INPUTS)
+$(FLOW)/route.sum: $(FLOW)/5_cts.odb
+route: $(FLOW)/6_route.odb
+$(FLOW)/6_route.odb: $(FLOW)/route.sum
+	$(call timed,$(call layout,flow/route.tcl,$(FLOW)/5_cts,$(FLOW)/6_route),route)
+	@sed -n '/Final congestion report/,/^Total/p' $(FLOW)/logs/route.log > $(FLOW)/6_route_overflow.rpt
+	@grep -q '^Total' $(FLOW)/6_route_overflow.rpt || { echo "route: no overflow table in the log"; exit 1; }
+
+# FINISH
+# The ECO stage repairs the routed database on extracted wires; its result is the final layout.
+FINAL := $(FLOW)/final/spinet_fft
+INPUTS_eco = $(FLOW)/6_route.odb $(FUNC_SDC) flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) $(TOOL_INPUTS)
+$(FLOW)/eco.sum: $(FLOW)/6_route.odb
+eco: $(FINAL).def
+$(FINAL).def: $(FLOW)/eco.sum
+	$(call timed,$(call layout,flow/eco.tcl,$(FLOW)/6_route,$(FLOW)/7_eco),eco)
+	@mkdir -p $(@D)
+	cp $(FLOW)/7_eco.odb $(FINAL).odb
+	cp $(FLOW)/7_eco.v $(FINAL).v
+	cp $(FLOW)/7_eco.def $(FINAL).def
+
+# GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+VT_FLAVOURS := L R SL
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+GDS_CELLS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The platform ships no layout of fakeram7_2048x39: it stays an empty cell, which sign-off takes by its LEF pins.
+GDS_EMPTY := fakeram7_2048x39
+INPUTS_gds = $(FINAL).def flow/gds.py
+$(FLOW)/gds.sum: $(FINAL).def
+gds: $(FINAL).gds
+$(FINAL).gds: $(FLOW)/gds.sum
+	$(call timed,$(PYTHON) flow/gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) --top spinet_fft \
+		--allow-empty $(GDS_EMPTY) $@,gds)
+
+# VIEWS
+# Each corner's views come from a session of their own.
+VIEWS := build/views
+INPUTS_views = $(FINAL).def $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl $(FLOW_COMMON) $(TOOL_INPUTS)
+$(FLOW)/views.sum: $(FINAL).def
+views: $(VIEWS)/spinet_fft.fast.lib
+$(VIEWS)/spinet_fft.fast.lib: $(FLOW)/views.sum
+	$(call timed,VIEW_CORNER=slow VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(FINAL),),views_slow)
+	$(call timed,VIEW_CORNER=fast VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(FINAL),),views_fast)
+
+# PICTURE
+picture: doc/layout.png
+doc/layout.png: $(FINAL).gds flow/picture.py
+	$(PYTHON) flow/picture.py $(FINAL).gds $@
+
+# SIGN-OFF
+# The whole run, from the layout that the stages above leave; one at a time, it takes about 50 minutes.
+signoff: $(FINAL).gds $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks
+
+# The project's own checks on the final layout: a shift through every scan chain, the four-state power-up,
+# and the targets that sign-off does not judge.
+own-checks: $(FINAL).def
+	$(PYTHON) scripts/scan_flush.py $(FINAL).v --chains $(FLOW)/4_place_chains.txt
+	$(PYTHON) scripts/reset_x.py
+	$(PYTHON) scripts/reset_x.py --netlist $(FINAL).v
+	$(PYTHON) scripts/targets.py --def $(FINAL).def --reports $(FLOW)/7_eco
+
+signoff-timing: $(FINAL).def $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/timing
+
 # CHECKS
 INPUTS_equiv = $(FLOW)/4_place.odb $(NETLIST) $(SYNTH_RTL) $(FLOW_COMMON) $(TOOL_INPUTS)
 $(FLOW)/equiv.sum: $(FLOW)/4_place.odb
@@ -97,9 +177,10 @@ vectors-check:
 bench:
 	tb/run_bench.sh
 
-# Sign-off's function checks on the RTL: the lock, design.json, every bench run and the mutants.
+# Sign-off's function checks on the RTL: the lock, design.json, every bench run, coverage (from RTL freeze on) and
+# the mutants.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 test: model vectors-check function
 

@@ -80,3 +80,20 @@ proc macro_input_drivers {macro} {
     }
     lsort -unique $found
 }
+
+# Both corners in one session, each with the macro's only view.
+proc read_corner_libraries {} {
+    global slow_libs fast_libs
+    define_corners slow fast
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc location_um {inst} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lmap value [$inst getLocation] {expr {$value / double($dbu)}}
+}

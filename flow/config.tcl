@@ -1,7 +1,7 @@
 # DESIGN
 set design_name spinet_fft
 set design_lanes 2
-set flow_threads 8
+set flow_threads 6
 set func_sdc constraints/spinet_fft.func.sdc
 set shift_sdc constraints/spinet_fft.shift.sdc
 
@@ -69,25 +69,56 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set m5_width 0.12
 set m6_width 0.288
-set m7_width 1.088
-set m7_pitch 10.8
+# The deck allows M7 no wider than 0.64 um, so M7 takes the M5 and M6 pitch at half the width that it needs at
+# twice that pitch.
+set m7_width 0.544
+set m7_pitch 5.4
 set mesh_width 1.6
 set bump_pitch 50.0
 set m8_pitch 25.0
 set south_strip_depth 3.0
-set south_strip_m5_width 0.048
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # ROUTING
+# Signals stay on M1 to M7, with M1 for pin access alone. M8 and M9 carry only the supply mesh.
 set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
 set max_clock_layer M7
+set route_adjustment 0.25
+# Detailed routing starts only from a global route whose worst slacks, in ps, are no worse than these.
+set route_setup_limit -20
+set route_hold_limit -5
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set rc_rules $platform_dir/rcx_patterns.rules
 
 # PLACEMENT
 set place_density 0.55
 set setup_margin 0.0
+
+# CLOCK TREE
+# Clock wires are estimated as M5, where the tree is routed, not by the platform's average of 51 ohm/um.
+set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 80.0
+set trunk_inset 8.0
+set max_skew 10
+# The SRAM clock gates get a branch of the register tree from the trunk stage that puts the macros' clock this much
+# before the registers' mean at the slow corner.
+set sram_clock_early 40
+set sram_gate_cell ICGx3_ASAP7_75t_L
+set cts_setup_margin 10
+set hold_margin 10
+set port_clock_limit 30
+
+# FINISH
+set eco_setup_margin 10
+set eco_hold_margin 5
+# Percent of each slew limit kept in hand from the clock tree on
+set slew_margin 20
 
 # SCAN
 set core_chains 16

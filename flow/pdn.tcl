@@ -17,7 +17,7 @@ set mesh_offset [expr {$bump_pitch / 2 - ($mesh_width + $mesh_spacing) / 2 - $co
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
-# Single cuts from the rails keep every via inside the thinner straps of the pin strip.
+# Single cuts from the rails up to M5
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -max_rows 1
 add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches keep the via arrays inside the V6 spacing rule and the M8 to M9 array legal in the GDS.
@@ -33,15 +33,15 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # SOUTH PIN STRIP
-# Along the south pins M5 narrows and M6 and M7 stay out, so that the pins' M5 tracks reach the cells freely.
+# Along the south pins M6 and M7 stay out, so that the pins' M5 tracks reach the cells freely. M5 keeps its width
+# there: a narrower piece would make the strap a stepped shape, which the layer's rectangle-only rule forbids.
 set block [ord::get_db_block]
 set strip_top [to_dbu [expr {$core_lly + $south_strip_depth}]]
-set strip_half_width [to_dbu [expr {$south_strip_m5_width / 2}]]
 set cut_boxes {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] in {M5 M7} && [$box yMin] < $strip_top} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box yMin] < $strip_top} {
                 lappend cut_boxes [list $swire $box]
             }
         }
@@ -55,12 +55,7 @@ foreach entry $cut_boxes {
     if {$y_max > $strip_top} {
         odb::dbSBox_create $swire $layer $x_min $strip_top $x_max $y_max STRIPE
     }
-    if {[$layer getName] eq "M5"} {
-        set center [expr {($x_min + $x_max) / 2}]
-        odb::dbSBox_create $swire $layer [expr {$center - $strip_half_width}] $y_min \
-            [expr {$center + $strip_half_width}] $strip_top STRIPE
-    }
 }
-puts "Power grid: [llength $cut_boxes] M5 and M7 straps narrowed or stopped at the south pin strip"
+puts "Power grid: [llength $cut_boxes] M7 straps stopped at the south pin strip"
 check_power_grid -net VDD
 check_power_grid -net VSS

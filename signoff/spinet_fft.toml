@@ -6,6 +6,50 @@ synth = "build/flow/synth/spinet_fft.synth.v"
 def = "build/flow/final/spinet_fft.def"
 gds = "build/flow/final/spinet_fft.gds"
 
+# SUPPLY
+# Bumps on a 50 um grid from (25, 25) um of the die, VDD where the column and row indices have an even sum and VSS
+# elsewhere. Each feeds the M9 strap of its own net under its pad, at five points along the pad.
+[power]
+sources.VDD = [
+    ["M9", 26.6, 19.0], ["M9", 26.6, 22.0], ["M9", 26.6, 25.0], ["M9", 26.6, 28.0], ["M9", 26.6, 31.0],
+    ["M9", 126.6, 19.0], ["M9", 126.6, 22.0], ["M9", 126.6, 25.0], ["M9", 126.6, 28.0], ["M9", 126.6, 31.0],
+    ["M9", 226.6, 19.0], ["M9", 226.6, 22.0], ["M9", 226.6, 25.0], ["M9", 226.6, 28.0], ["M9", 226.6, 31.0],
+    ["M9", 326.6, 19.0], ["M9", 326.6, 22.0], ["M9", 326.6, 25.0], ["M9", 326.6, 28.0], ["M9", 326.6, 31.0],
+    ["M9", 76.6, 69.0], ["M9", 76.6, 72.0], ["M9", 76.6, 75.0], ["M9", 76.6, 78.0], ["M9", 76.6, 81.0],
+    ["M9", 176.6, 69.0], ["M9", 176.6, 72.0], ["M9", 176.6, 75.0], ["M9", 176.6, 78.0], ["M9", 176.6, 81.0],
+    ["M9", 276.6, 69.0], ["M9", 276.6, 72.0], ["M9", 276.6, 75.0], ["M9", 276.6, 78.0], ["M9", 276.6, 81.0],
+    ["M9", 26.6, 119.0], ["M9", 26.6, 122.0], ["M9", 26.6, 125.0], ["M9", 26.6, 128.0], ["M9", 26.6, 131.0],
+    ["M9", 126.6, 119.0], ["M9", 126.6, 122.0], ["M9", 126.6, 125.0], ["M9", 126.6, 128.0], ["M9", 126.6, 131.0],
+    ["M9", 226.6, 119.0], ["M9", 226.6, 122.0], ["M9", 226.6, 125.0], ["M9", 226.6, 128.0], ["M9", 226.6, 131.0],
+    ["M9", 326.6, 119.0], ["M9", 326.6, 122.0], ["M9", 326.6, 125.0], ["M9", 326.6, 128.0], ["M9", 326.6, 131.0],
+    ["M9", 76.6, 169.0], ["M9", 76.6, 172.0], ["M9", 76.6, 175.0], ["M9", 76.6, 178.0], ["M9", 76.6, 181.0],
+    ["M9", 176.6, 169.0], ["M9", 176.6, 172.0], ["M9", 176.6, 175.0], ["M9", 176.6, 178.0], ["M9", 176.6, 181.0],
+    ["M9", 276.6, 169.0], ["M9", 276.6, 172.0], ["M9", 276.6, 175.0], ["M9", 276.6, 178.0], ["M9", 276.6, 181.0],
+    ["M9", 26.6, 219.0], ["M9", 26.6, 222.0], ["M9", 26.6, 225.0], ["M9", 26.6, 228.0], ["M9", 26.6, 231.0],
+    ["M9", 126.6, 219.0], ["M9", 126.6, 222.0], ["M9", 126.6, 225.0], ["M9", 126.6, 228.0], ["M9", 126.6, 231.0],
+    ["M9", 226.6, 219.0], ["M9", 226.6, 222.0], ["M9", 226.6, 225.0], ["M9", 226.6, 228.0], ["M9", 226.6, 231.0],
+    ["M9", 326.6, 219.0], ["M9", 326.6, 222.0], ["M9", 326.6, 225.0], ["M9", 326.6, 228.0], ["M9", 326.6, 231.0],
+]
+sources.VSS = [
+    ["M9", 73.4, 19.0], ["M9", 73.4, 22.0], ["M9", 73.4, 25.0], ["M9", 73.4, 28.0], ["M9", 73.4, 31.0],
+    ["M9", 173.4, 19.0], ["M9", 173.4, 22.0], ["M9", 173.4, 25.0], ["M9", 173.4, 28.0], ["M9", 173.4, 31.0],
+    ["M9", 273.4, 19.0], ["M9", 273.4, 22.0], ["M9", 273.4, 25.0], ["M9", 273.4, 28.0], ["M9", 273.4, 31.0],
+    ["M9", 23.4, 69.0], ["M9", 23.4, 72.0], ["M9", 23.4, 75.0], ["M9", 23.4, 78.0], ["M9", 23.4, 81.0],
+    ["M9", 123.4, 69.0], ["M9", 123.4, 72.0], ["M9", 123.4, 75.0], ["M9", 123.4, 78.0], ["M9", 123.4, 81.0],
+    ["M9", 223.4, 69.0], ["M9", 223.4, 72.0], ["M9", 223.4, 75.0], ["M9", 223.4, 78.0], ["M9", 223.4, 81.0],
+    ["M9", 323.4, 69.0], ["M9", 323.4, 72.0], ["M9", 323.4, 75.0], ["M9", 323.4, 78.0], ["M9", 323.4, 81.0],
+    ["M9", 73.4, 119.0], ["M9", 73.4, 122.0], ["M9", 73.4, 125.0], ["M9", 73.4, 128.0], ["M9", 73.4, 131.0],
+    ["M9", 173.4, 119.0], ["M9", 173.4, 122.0], ["M9", 173.4, 125.0], ["M9", 173.4, 128.0], ["M9", 173.4, 131.0],
+    ["M9", 273.4, 119.0], ["M9", 273.4, 122.0], ["M9", 273.4, 125.0], ["M9", 273.4, 128.0], ["M9", 273.4, 131.0],
+    ["M9", 23.4, 169.0], ["M9", 23.4, 172.0], ["M9", 23.4, 175.0], ["M9", 23.4, 178.0], ["M9", 23.4, 181.0],
+    ["M9", 123.4, 169.0], ["M9", 123.4, 172.0], ["M9", 123.4, 175.0], ["M9", 123.4, 178.0], ["M9", 123.4, 181.0],
+    ["M9", 223.4, 169.0], ["M9", 223.4, 172.0], ["M9", 223.4, 175.0], ["M9", 223.4, 178.0], ["M9", 223.4, 181.0],
+    ["M9", 323.4, 169.0], ["M9", 323.4, 172.0], ["M9", 323.4, 175.0], ["M9", 323.4, 178.0], ["M9", 323.4, 181.0],
+    ["M9", 73.4, 219.0], ["M9", 73.4, 222.0], ["M9", 73.4, 225.0], ["M9", 73.4, 228.0], ["M9", 73.4, 231.0],
+    ["M9", 173.4, 219.0], ["M9", 173.4, 222.0], ["M9", 173.4, 225.0], ["M9", 173.4, 228.0], ["M9", 173.4, 231.0],
+    ["M9", 273.4, 219.0], ["M9", 273.4, 222.0], ["M9", 273.4, 225.0], ["M9", 273.4, 228.0], ["M9", 273.4, 231.0],
+]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["model/fakeram7_2048x39.sv"]
@@ -52,3 +96,47 @@ reason = "the reset bypass is taken only with test_mode high, in scan shift, whi
 module = "spinet_seq"
 text = ["cmd_valid && state != IDLE"]
 reason = "the fabric refuses every command while the core is busy, in BIST or finishing a start, and a table access ends in IDLE before its acknowledge, so no command reaches the sequencer outside IDLE"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ transfers alike, so only bit 1 of the transfer type is read"
+
+# CROSSINGS
+# clk_core and clk_fabric are asynchronous. Status levels and both handshake signals cross by two-flop
+# synchronizers, and the command's held data and the read data cross qualified by them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req_q", "u_cdc.ack_q", "u_cdc.core_rst_q", "u_seq.st_busy", "u_seq.st_bist_busy", "u_seq.st_bist_done",
+    "u_seq.st_bist_fail", "u_seq.st_saturated"]
+reason = "levels that are stable while they are read, each into its own two-flop synchronizer in u_cdc"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_op_q", "u_cdc.hold_addr_q", "u_cdc.hold_wdata_q", "u_cdc.hold_shift_fwd_q", "u_cdc.hold_shift_inv_q"]
+to = ["u_cdc.capture_op_q", "u_cdc.capture_addr_q", "u_cdc.capture_wdata_q", "u_cdc.capture_shift_fwd_q",
+    "u_cdc.capture_shift_inv_q"]
+reason = "the fabric holds the command while its request is high, and the core captures it on the request from u_cdc.u_sync_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.ack_rdata_q"]
+to = ["u_ahb.hrdata_q"]
+reason = "the core holds the read data while its acknowledge is high, and the fabric takes it in the cycle in which u_cdc.u_sync_ack shows the acknowledge"
+
+# Each reset pin asserts asynchronously into its reset synchronizer. In the netlist the functional mode's bypass
+# is merged into the gate before u_cdc.fabric_rst_stage1_q, which with u_cdc.fabric_rst_q forms a second chain.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fabric_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_fabric_reset_sync.stage1_q",
+    "u_fabric_reset_sync.stage2_q", "u_cdc.fabric_rst_stage1_q"]
+reason = "asynchronous assertion into two-flop reset synchronizers with synchronous release"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "test_mode bypasses the reset synchronizers, so scan controls the resets directly while it shifts"

@@ -1,0 +1,79 @@
+Layout runs
+===========
+
+Runs that decided something in the back end, on the slow corner for setup
+and the fast one for hold. Slacks are the flow's own on extracted wires
+unless the run is a sign-off run. Area is the standard-cell area with taps,
+fill and macros aside, and utilization counts cells, taps and macros over the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS, TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router markers
+     - area (um2), utilization
+     - record
+   * - SRAM gates as leaves, moved up their branch
+     - clock tree
+     - +2.2, 0
+     - -116.9
+     -
+     -
+     - 8,578, 53.3%
+     - ``cts_sram_clock.rst``
+   * - SRAM gates on a branch from the trunk
+     - clock tree
+     - +33.1, 0
+     - +10.0
+     -
+     -
+     - 8,460, 53.2%
+     - ``cts_sram_clock.rst``
+   * - first detailed route
+     - detailed route
+     - +45.5, 0
+     - +8.1
+     - 0
+     - 248 (Rect Only, M5)
+     - 8,510, 53.3%
+     - ``route_rect_only.rst``
+   * - M5 straps at full width in the pin strip
+     - final layout
+     - +30.6, 0
+     - +8.9
+     - 0
+     - 0
+     - 8,728, 53.3%
+     - ``route_rect_only.rst``
+   * - first timing sign-off on that layout
+     - sign-off timing
+     - +36.6, 0
+     - +8.4
+     - 0
+     - 0
+     - 8,728, 53.3%
+     - ``signoff_timing_1.rst``
+   * - scan enable repaired, ECO round
+     - whole sign-off, FAIL
+     - +36.2, 0
+     - +5.3
+     - 0
+     - 0
+     - 8,675, 53.2%
+     - ``signoff_1.rst``
+   * - M7 on the M5 pitch, ECO slew repair with case analysis lifted
+     - whole sign-off, PASS
+     - +36.7, 0
+     - +10.3
+     - 0
+     - 0
+     - 8,737, 53.3%
+     - ``signoff_2.rst``
+
+The first three rows were placed from the RTL before the deeper lane and
+split-scale-merge pipelines, the others from the RTL with them.
