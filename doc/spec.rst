@@ -821,9 +821,39 @@ cell area of the scan netlist and 33,871 um2 for the ten macros:
 * logic band height = H - 166.6 um less the macro halo
 
 The channel is at least 12 um only if W is at least 288.3 um, that is, if A
-is at least 6,930 um2. The outline is fixed at RTL freeze from the scan
-netlist's cell area. Until then the flow derives it from the current netlist
-in the same way.
+is at least 6,930 um2.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, and the outline with it. The scan netlist of the frozen
+RTL has 7,319.9 um2 of standard cells in 46,375 instances, and swapping its
+12,303 flops to scan flops adds 896.9 um2, so A is 8,216.8 um2. We allow 7%
+more for taps, port buffers, the clock tree and repair, as measured on the
+first placements, which gives 8,791.9 um2.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core area
+     - (8,791.9 + 33,869.8) / 0.53 = 80,494 um2
+   * - core height
+     - 239.76 um (888 rows of 0.27 um)
+   * - core width
+     - 335.664 um (1.400 times the height, on the 0.054 um site grid)
+   * - core margin
+     - 2.16 um on every side
+   * - die
+     - 339.984 x 244.08 um, die_area_um2 = 82,983.3
+   * - channel width
+     - (335.664 - 25 - 203.3) / 5 = 21.47 um
+   * - logic band
+     - 239.76 - 166.6 = 73.2 um below the macro row
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Timing budget
 -------------
@@ -843,6 +873,13 @@ margin.
 At the fast corner the early SRAM clock shrinks to about 22 ps and does not
 cover the macro's 50 ps input hold by itself. The bank input registers are
 LVT, and each SRAM input has room for one hold delay cell.
+
+Synthesis spends whatever slack a path has on area and keeps no margin of its
+own, so the placed design meets the period by about 35 ps whatever the
+pipeline depth. A deeper pipeline in the lane's rotator and the
+split-scale-merge multiplies moved the placed margin from 29 to 35 ps only.
+The margin that the clock tree and the routed wires need comes from the
+repair after the tree, which sizes up the cells on the few paths that need it.
 
 The grid ports spend 400 ps of the cycle outside, so every grid port is a flop
 at the pin and both ready signals are flops. The AHB-Lite ports

@@ -46,8 +46,9 @@ set core_margin 2.16
 # Scan is counted exactly from the flops to be swapped. Taps, port buffers and repair took 7% on top of the
 # scan netlist at placement.
 set repair_allowance 1.07
-# Width and height of the core in um once the outline is frozen; empty derives it from the netlist.
-set core_outline {}
+# Width and height of the core in um, frozen with the RTL (see the specification, RTL freeze); empty derives it
+# from the netlist.
+set core_outline {335.664 239.76}
 set site_name asap7sc7p5t
 set west_margin 25.0
 set min_channel 12.0
