@@ -874,6 +874,13 @@ At the fast corner the early SRAM clock shrinks to about 22 ps and does not
 cover the macro's 50 ps input hold by itself. The bank input registers are
 LVT, and each SRAM input has room for one hold delay cell.
 
+Hanging the SRAM clock gates on the register tree as leaves made the macros'
+clock 108 ps late instead of early, because the nets above a leaf run along
+the macro row. The gates therefore get a branch of their own from the trunk
+stage nearest the aim. On the signed-off layout, with extracted wires, the
+SRAM clocks arrive 65 to 67 ps before the registers' mean at the slow corner
+and 40 to 47 ps before it at the fast corner.
+
 Synthesis spends whatever slack a path has on area and keeps no margin of its
 own, so the placed design meets the period by about 35 ps whatever the
 pipeline depth. A deeper pipeline in the lane's rotator and the
@@ -889,16 +896,21 @@ pins.
 Power grid
 ----------
 
-Bumps sit on a 50 um pitch, VDD and VSS alternating. The grid has M1 and M2
+Bumps sit on a 50 um pitch from (25, 25) um of the die, VDD and VSS
+alternating as a checkerboard with VDD at (25, 25). The grid has M1 and M2
 rails, M5 and M6 straps that also tie the macros' M4 rails, M7 straps, and M8
 and M9 as a mesh under the bumps. Signals stay on M1 to M7. The logic band
-draws most of the current, so the M5 to M7 straps run at one pitch across it,
-offset from the south pin tracks, and only a strip a few um deep at the pin
-edge is thinner.
+draws most of the current, so the M5 to M7 straps run at one pitch of 5.4 um
+across it, offset from the south pin tracks. M7 straps are 0.544 um wide,
+within the 0.64 um that the kit allows on M7. In a strip 3 um deep at the
+south pin edge only M5 continues, and M6 and M7 stop short of it.
 
 The specification's limit is 3% of the supply at 1.25 times the virus's power.
 Static drop is linear in current, so this is 2.4% at the virus's power, which
 is how sign-off judges it. Each bump feeds the M9 straps under its pad. A busy
-SRAM counts 3 mW and an idle one 0.2 mW. The macro's Liberty already carries
-about 2.8 mW at 1 GHz, so once the first virus power run reports each SRAM's
-own figure, the figure added on top becomes 3 mW less it.
+SRAM counts 3 mW and an idle one 0.2 mW. The plan expected the macro's
+Liberty to carry about 2.8 mW at 1 GHz. The first virus power run reports
+0.78 mW for each SRAM from its Liberty (0.64 mW internal and 0.13 mW of
+leakage, every bank busy), so the figure to add on top of it is 2.2 mW, not
+3 mW. The locked limit still adds 3 mW to each SRAM, which overstates the
+drop, and the block meets the limit with it.
