@@ -96,7 +96,9 @@ the specification now carries and the test or run that covers it. A run named
      - medium
      - SRAM clocks gated while idle. The added 3 mW is conservative until
        the first virus power run reports each SRAM's Liberty power.
-     - Virus power run with each SRAM's power, busy and idle (open).
+     - Virus power in the sign-off run: each SRAM draws 0.78 mW from its
+       Liberty with every bank busy, so 2.2 mW, not 3 mW, belongs on top.
+       Idle power is not measured yet.
    * - R10
      - Sparse M5 to M7 straps over the logic band put most of the 18.9 mV
        limit in the rails.
@@ -104,16 +106,17 @@ the specification now carries and the test or run that covers it. A run named
      - One M5 to M7 pitch across the logic band, sized from the multipliers'
        current density, thinner only at the pin edge. Full grid from the
        first floorplan.
-     - Global-route overflow on M5 to M7 with the full grid in; static IR on
-       the virus (open).
+     - No global-route overflow, M5 to M7 at 5 to 8% use with the full grid
+       in (``runs/route_rect_only.rst``); static drop on the virus 1.35% of
+       VDD and 1.12% of VSS against 2.4%.
    * - R11
      - The early SRAM clock alone does not cover the macro's 50 ps input hold
        at FF.
      - medium
      - LVT bank input registers and room for one hold cell on each SRAM
        input.
-     - FF hold on every fakeram7_2048x39 input pin after the clock tree, in
-       both modes (open).
+     - Sign-off hold at FF in both modes, every SRAM input pin included:
+       +10.3 ps worst (``runs/signoff_2.rst``).
    * - R12
      - The macro row fits the core only if the cell area is at least
        6,930 um2.

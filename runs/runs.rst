@@ -18,6 +18,14 @@ core.
      - router markers
      - area (um2), utilization
      - record
+   * - first placement, LANES = 2
+     - global placement
+     - +28.6, 0 (ideal clocks)
+     -
+     - 0
+     -
+     - 7,153 (synthesized), 53.1%
+     - ``lanes.rst``
    * - SRAM gates as leaves, moved up their branch
      - clock tree
      - +2.2, 0
