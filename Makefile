@@ -11,7 +11,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan place cts route eco gds views picture signoff signoff-timing early equiv check-floorplan check \
-	pin-order model vectors vectors-check bench function own-checks test clean-flow FORCE
+	pin-order model vectors vectors-check bench function own-checks workload-power test clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -142,6 +142,11 @@ own-checks: $(FINAL).def
 	$(PYTHON) scripts/reset_x.py
 	$(PYTHON) scripts/reset_x.py --netlist $(FINAL).v
 	$(PYTHON) scripts/targets.py --def $(FINAL).def --reports $(FLOW)/7_eco
+
+# The sustained workload's power and drop on the same layout, for comparison with the virus's.
+workload-power: $(FINAL).gds $(NETLIST)
+	$(PYTHON) scripts/workload_config.py build/signoff/spinet_fft_workload.toml
+	signoff run build/signoff/spinet_fft_workload.toml --only power,ir --out build/signoff/workload
 
 signoff-timing: $(FINAL).def $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/timing

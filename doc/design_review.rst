@@ -25,8 +25,10 @@ the specification now carries and the test or run that covers it. A run named
      - Virus samples are full scale with signs in a pseudo-random order over
        the raster index, G is full scale, shifts come from the model.
      - The model prints nonzero words per pass for the virus and the
-       workload; ``+test=virus``; virus and workload power compared pass by
-       pass.
+       workload; ``+test=virus``. Virus and workload power on the layout
+       (``runs/workload_power.rst``): over whole runs the workload draws more,
+       because the virus run spends half its time on the table load; the pass
+       by pass comparison is open.
    * - R2
      - The kit's SRAM model ORs each write into the old word and reads X
        after an idle cycle, so a load over unknown memory stays X and March

@@ -85,3 +85,6 @@ core.
 
 The first three rows were placed from the RTL before the deeper lane and
 split-scale-merge pipelines, the others from the RTL with them.
+
+``workload_power.rst`` records the power and drop of the sustained workload
+on the signed-off layout, against the virus's.
