@@ -108,6 +108,10 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 80.0
 set trunk_inset 8.0
 set max_skew 10
+# Sinks of one leaf buffer at most. With the builder's 64 the leaves drove about 38 sinks each and drew 20 to 26 uW,
+# and each leaf's own current through the rails and the via stacks raised its drop about 1.4 mV over the logic
+# beside it.
+set clock_leaf_sinks 24
 # The SRAM clock gates get a branch of the register tree from the trunk stage that puts the macros' clock this much
 # before the registers' mean at the slow corner.
 set sram_clock_early 40

@@ -100,7 +100,8 @@ foreach gate $sram_gates {
     [$gate findITerm CLK] disconnect
 }
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $trunk_buffer
+clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $trunk_buffer \
+    -sink_clustering_size $clock_leaf_sinks
 estimate_parasitics -placement
 
 # SRAM CLOCKS
@@ -151,6 +152,7 @@ puts [format "SRAM clock: branch from trunk stage %d" [lindex $best 0]]
 # packs them among their sinks. Free sites on each side spread their current along the rails, which the
 # placements below keep.
 set last_stages {}
+set last_stage_insts {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -162,13 +164,30 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [$iterm isClocked]} {
             lappend last_stages [string map {"\\" ""} [$driver getName]]
+            lappend last_stage_insts $driver
             break
         }
     }
 }
 set_placement_padding -instances [get_cells $last_stages] -left $clock_stage_padding -right $clock_stage_padding
+
+# The band below the lowest M8 pair is fed along M7 alone, and the south pin strip within it along the first M5
+# set alone, so the last stages that the builder drops there among the port registers move up out of it. Each
+# moves by the band's depth, which keeps them spread over as many rows as before: packed onto the first row above
+# the band, they shared its rails and rose 1 mV over the logic beside them.
+set lowest_m8 [expr {fmod($bump_pitch / 2 - $mesh_width - $core_margin, $m8_pitch)}]
+set keepout_top [to_dbu [expr {$core_lly + $lowest_m8}]]
+set raised 0
+foreach inst $last_stage_insts {
+    lassign [$inst getLocation] x y
+    if {$y < $keepout_top} {
+        $inst setLocation $x [expr {$y + $keepout_top - [$core yMin]}]
+        incr raised
+    }
+}
 detailed_placement
-puts "Last clock stages: [llength $last_stages] cells padded by $clock_stage_padding sites a side"
+puts "Last clock stages: [llength $last_stages] cells padded by $clock_stage_padding sites a side, $raised raised\
+    above the band below the lowest M8 pair"
 
 # CONSTRAINTS AGAIN
 # Port budgets count from the tree's mean arrival, which exists only now.

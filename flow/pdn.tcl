@@ -11,6 +11,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+# A second M5 set halfway between, so that each rail meets a strap of its own net within 2 um and has twice the
+# via stacks down from M5. It stops at the south pin strip, where the pins take the tracks between the first set.
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}] \
+    -starts_with GROUND
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $strap_pitch -offset [expr {$south_strip_depth + 0.3}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 set mesh_spacing $mesh_width
@@ -37,20 +41,58 @@ add_pdn_connect -grid macros -layers {M4 M5}
 build_power_grid
 
 # SOUTH PIN STRIP
-# Along the south pins M6 and M7 stay out, so that the pins' M5 tracks reach the cells freely. M5 keeps its width
-# there: a narrower piece would make the strap a stepped shape, which the layer's rectangle-only rule forbids.
+# Along the south pins M6 and M7 stay out, so that the pins' M5 tracks reach the cells freely, and so does the
+# second M5 set with the vias below it. M5 keeps its width there: a narrower piece would make the strap a stepped
+# shape, which the layer's rectangle-only rule forbids.
 set block [ord::get_db_block]
 set strip_top [to_dbu [expr {$core_lly + $south_strip_depth}]]
-set cut_boxes {}
+set second_set {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box yMin] < $strip_top} {
-                lappend cut_boxes [list $swire $box]
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMin] < $strip_top} {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits] - $core_llx}]
+                set phase [expr {fmod($centre, $strap_pitch) / $strap_pitch}]
+                if {abs($phase - 0.5) < 0.05 || $phase < 0.05 || $phase > 0.95} {
+                    lappend second_set [list [$box xMin] [$box xMax]]
+                }
             }
         }
     }
 }
+set cut_boxes {}
+set strip_vias {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set layer_name [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
+            if {[$box yMin] >= $strip_top} {
+                continue
+            }
+            if {$layer_name eq "M7"} {
+                lappend cut_boxes [list $swire $box]
+                continue
+            }
+            foreach span $second_set {
+                lassign $span x_min x_max
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$centre >= $x_min && $centre <= $x_max} {
+                    if {$layer_name eq "M5"} {
+                        lappend cut_boxes [list $swire $box]
+                    } elseif {([$box isVia] || $layer_name in {M3 M4}) && [$box yMax] <= $strip_top} {
+                        lappend strip_vias $box
+                    }
+                    break
+                }
+            }
+        }
+    }
+}
+foreach box $strip_vias {
+    odb::dbSBox_destroy $box
+}
+puts "Power grid: [llength $second_set] M5 straps of the second set stopped at the south pin strip, with \
+    [llength $strip_vias] vias and landing shapes under them"
 foreach entry $cut_boxes {
     lassign $entry swire box
     set layer [$box getTechLayer]
@@ -60,6 +102,6 @@ foreach entry $cut_boxes {
         odb::dbSBox_create $swire $layer $x_min $strip_top $x_max $y_max STRIPE
     }
 }
-puts "Power grid: [llength $cut_boxes] M7 straps stopped at the south pin strip"
+puts "Power grid: [llength $cut_boxes] M5 and M7 straps stopped at the south pin strip"
 check_power_grid -net VDD
 check_power_grid -net VSS
