@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
 # SOUTH EDGE
-# The grid ports follow the neighbour's order, spread evenly and kept off the M5 straps.
+# The grid ports follow the neighbour's order, spread evenly and kept off the M5 straps across the pin strip.
 set south_order {}
 set order_handle [open $pin_order_file]
 foreach line [split [read $order_handle] "\n"] {
@@ -16,7 +16,7 @@ set strap_edges {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq $south_pin_layer && [$box yMin] <= [to_dbu [expr {$core_lly + $south_strip_depth}]]} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $south_pin_layer && [$box yMin] < [to_dbu [expr {$core_lly + $south_strip_depth}]]} {
                 lappend strap_edges [list [$box xMin] [$box xMax]]
             }
         }
