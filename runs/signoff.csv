@@ -10,16 +10,16 @@ spinet_fft,bench_pass_unload_ns,135370
 spinet_fft,bench_pass_x_ns,69235.5
 spinet_fft,bench_pass_y_ns,77513.2
 spinet_fft,bench_pass_z_ns,85804.1
-spinet_fft,cell_area_um2,8711.71
+spinet_fft,cell_area_um2,8695.88
 spinet_fft,core_area_um2,80478.8
 spinet_fft,die_area_um2,82983.3
 spinet_fft,excepted_endpoints,520
 spinet_fft,exceptions,16
-spinet_fft,hold_slack_ns,0.010093
+spinet_fft,hold_slack_ns,0.008951
 spinet_fft,max_delays_ns,1
 spinet_fft,period_ns,1
-spinet_fft,power_mw,66.6333
-spinet_fft,setup_slack_ns,0.035367
+spinet_fft,power_mw,59.2814
+spinet_fft,setup_slack_ns,0.029903
 spinet_fft,synth_cells,46375
 spinet_fft,timed_endpoints,50599
-spinet_fft,wire_length_um,422261
+spinet_fft,wire_length_um,421274
