@@ -1,6 +1,11 @@
 Power virus against the workload, pass by pass
 ==============================================
 
+Release 1.1 counts the SRAMs as the specification does beside sign-off's own
+count, and reruns the closest passes on its layout. The first sections below
+record the runs of release 1.0, whose figures include the 2.3 mW then added to
+each SRAM.
+
 The power virus must draw at least the workload's power in every pass of a
 convolution (design review R1). Over whole runs the workload drew more,
 because the virus run spends almost half its time loading the influence
@@ -117,34 +122,186 @@ The z pass is the virus's highest-power pass, 66.63 mW against 66.48 to
 sign-off's power and IR checks take its window. The influence table load over AHB-Lite lies before
 ``pass_load_ns`` and outside every window.
 
-SRAM power
-----------
+SRAM power as the specification counts it
+-----------------------------------------
 
-In the virus's z pass each bank SRAM draws 1.48 to 1.51 mW by its Liberty
-view, and the two influence SRAMs, which only the fused pass reads, draw
-0.13 mW of leakage. With the 2.3 mW added by the limits, sign-off counts
-3.8 mW for a busy bank and 2.43 mW for an idle influence SRAM, against the
-specification's 3 mW busy and 0.2 mW idle. Both overstate the SRAMs' power,
-the idle one by a factor of twelve. The added figure was derived from the
-macro's Liberty power averaged over the whole virus run (0.67 to 0.78 mW), in
-which the banks are idle for almost half the time. In the fused pass the
-banks draw 0.82 to 0.83 mW and infl0 1.24 mW.
+The specification counts an SRAM at 3 mW in a pass that accesses it and at
+0.2 mW in a pass that does not. Sign-off counts each SRAM's Liberty power
+plus one figure from the limits for every instance, 2.3 mW when the runs
+above were made and 1.52 mW since. We recounted the twenty runs above both
+ways from their power per instance and their activity:
 
-.. list-table:: SRAM power in the virus's z pass (mW)
+.. code-block:: text
+
+   python3 scripts/power_passes.py --tabulate --out build/signoff/passes_try2 --macro-mw 2.3
+
+The script first checks that each run's total is its instances' power plus
+2.3 mW for each of the ten SRAMs, then puts the limits' 1.52 mW in its place.
+Sign-off's count below is therefore a recount of the same instance power, not
+a new run. Standard-cell power is the same in both counts.
+
+We read "accesses it in the pass" from the chip selects in each run. An SRAM
+is accessed in a pass when its ``ce_in`` is high for at least 1% of the pass's
+window, by the static probability in the window's activity.
+``sram_access.tsv`` beside the table lists the figure for every SRAM and pass.
+
+* The banks' chip selects are high about half the time in the 32-point
+  passes and a quarter of the time in the fused pass.
+* infl0 and infl1 are read only in the fused pass, 41% and 9% of the time.
+* infl0's chip select also rises once, half a cycle before the z window
+  closes. This is the fused pass's first influence read, placed there
+  because the window edges come from the grid ports and the specified pass
+  lengths. At 0.006% of the window it does not count as an access of the z
+  pass.
+
+.. list-table:: Power by pass with the SRAMs counted two ways (mW), layout of commit c429322
    :header-rows: 1
 
-   * - SRAM
-     - Liberty
-     - counted by sign-off
-     - specification
-   * - bank0 to bank7 (busy)
-     - 1.48 to 1.51
-     - 3.78 to 3.81
-     - 3.0
-   * - infl0, infl1 (idle)
-     - 0.13
-     - 2.43
-     - 0.2
+   * - pass
+     - SRAMs accessed
+     - virus, sign-off (1.52 mW added)
+     - workload, sign-off
+     - virus, specification
+     - workload, specification
+   * - grid load
+     - bank0 to bank7
+     - 34.03
+     - 33.15
+     - 31.05
+     - 30.17
+   * - x
+     - bank0 to bank7
+     - 57.07
+     - 55.90
+     - 54.05
+     - 52.91
+   * - y
+     - bank0 to bank7
+     - 58.78
+     - 57.95
+     - 55.75
+     - 54.93
+   * - z
+     - bank0 to bank7
+     - 58.83
+     - 58.16
+     - 55.81
+     - 55.14
+   * - fused
+     - all ten
+     - 36.51
+     - 33.74
+     - 43.10
+     - 40.32
+   * - inverse z
+     - bank0 to bank7
+     - 58.82
+     - 49.68
+     - 55.79
+     - 46.73
+   * - inverse y
+     - bank0 to bank7
+     - 58.79
+     - 56.09
+     - 55.77
+     - 53.11
+   * - inverse x
+     - bank0 to bank7
+     - 58.68
+     - 57.67
+     - 55.63
+     - 54.63
+   * - grid unload
+     - bank0 to bank7
+     - 34.67
+     - 34.10
+     - 31.42
+     - 30.87
+   * - whole convolution
+     - all ten
+     - 51.25
+     - 48.76
+     - 54.69
+     - 52.22
+
+Both runs access the same SRAMs in every pass, so the virus leads the
+workload in each pass by its standard cells alone, by either count.
+
+The z pass is the virus's highest pass by both counts, and sign-off's power
+and IR checks stay on its window. By the specification's count it leads the
+inverse z pass by 0.02 mW and the y pass by 0.06 mW. The three passes keep
+both lanes and all eight banks busy and differ only in their data.
+
+The fused pass reads all ten SRAMs, but each at a lower rate, so their
+Liberty power is 0.37 to 1.24 mW. Sign-off counts its SRAMs 6.59 mW below the
+specification's 30 mW. Even by the specification's count the fused pass is
+12.7 mW below the z pass, because the lanes' rotators are idle in it and its
+standard cells draw 13.1 mW against 31.4 mW.
+
+In the z pass sign-off counts the SRAMs 3.0 mW above the specification. A
+busy bank counts 3.00 to 3.03 mW, as specified, but an idle influence SRAM
+counts 1.65 mW against 0.2 mW, because one figure serves every instance. The
+drop in that window is therefore slightly pessimistic, and never an
+under-count.
+
+On the release 1.1 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the four passes closest to the top again on the release 1.1 layout,
+the one that the recorded run judged, with the limits' 1.52 mW, each run and
+pass in its own sign-off run:
+
+.. code-block:: text
+
+   python3 scripts/power_passes.py --jobs 2 --cores 2 --layout build/layouts/final \
+       --out build/signoff/passes11 --only-pass y --only-pass z --only-pass fused --only-pass "inverse z"
+
+``build/layouts/final`` holds a copy of that layout. The virus's z pass gives
+59.28 mW, as in the recorded run.
+
+.. list-table:: Power by pass on the release 1.1 layout (mW)
+   :header-rows: 1
+
+   * - pass
+     - SRAMs accessed
+     - virus, sign-off
+     - workload, sign-off
+     - virus, specification
+     - workload, specification
+   * - y
+     - bank0 to bank7
+     - 59.23
+     - 58.40
+     - 56.20
+     - 55.37
+   * - z
+     - bank0 to bank7
+     - 59.28
+     - 58.62
+     - 56.25
+     - 55.58
+   * - fused
+     - all ten
+     - 36.67
+     - 33.88
+     - 43.25
+     - 40.46
+   * - inverse z
+     - bank0 to bank7
+     - 59.27
+     - 50.14
+     - 56.24
+     - 47.19
+
+The order is the same as on the 1.0 layout. The z pass stays the virus's
+highest by both counts, 0.01 mW above the inverse z pass, and the fused pass
+stays 13.0 mW below it by the specification's count. The other five passes
+were not run again on this layout. On the 1.0 layout their standard cells
+drew 0.04 mW (inverse y) to 24.8 mW (grid load) less than the z pass's. The
+new layout's extra 0.44 mW in the z pass is almost all clock tree, which
+every 32-point pass carries alike, so we expect the order to hold, but the
+inverse y pass, 0.04 mW below the z pass on the 1.0 layout, was not checked
+on this one.
 
 Not checked
 -----------
