@@ -98,6 +98,39 @@ core.
      - 0
      - 8,712, 53.3%
      - ``ir_hotspots.rst``, ``virus_ir.rst``
+   * - second M5 set, leaf clusters of 24 sinks (pins moved)
+     - final layout
+     - +33.7, 0
+     - +10.4
+     - 0
+     - 0
+     - 8,738, 53.3%
+     - ``ir_hotspots.rst``
+   * - second M5 set, leaf clusters of 16 sinks (pins moved)
+     - final layout
+     - +40.2, 0
+     - +10.2
+     - 1 (routed clean)
+     - 0
+     - 8,804, 53.4%
+     - ``ir_hotspots.rst``
+   * - last clock stages lifted onto the row above the band below the lowest
+       M8 pair (pins moved)
+     - final layout
+     - +31.1, 0
+     - +10.1
+     - 1 (routed clean)
+     - 0
+     - 8,742, 53.3%
+     - ``ir_hotspots.rst``
+   * - last clock stages shifted up by the band's depth, pins as in 1.0
+     - whole sign-off, PASS (recorded, and the release run)
+     - +29.9, 0
+     - +9.0
+     - 0
+     - 0
+     - 8,696, 53.2%
+     - ``ir_hotspots.rst``, ``virus_ir.rst``, ``worst_paths.rst``
 
 The first three rows were placed from the RTL before the deeper lane and
 split-scale-merge pipelines, the others from the RTL with them.
@@ -105,4 +138,5 @@ split-scale-merge pipelines, the others from the RTL with them.
 ``workload_power.rst`` records the power of the sustained workload against
 the virus's over whole runs, and ``power_passes.rst`` the comparison pass by
 pass that replaced it. ``drc_samples.rst`` records the DRC deck on further
-samples of windows.
+samples of windows, and ``worst_paths.rst`` the worst paths of the
+release 1.1 layout by group.
