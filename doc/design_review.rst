@@ -98,11 +98,13 @@ the specification now carries and the test or run that covers it. A run named
      - medium
      - SRAM clocks gated while idle. The added 3 mW is conservative until
        the first virus power run reports each SRAM's Liberty power.
-     - Power by pass (``runs/power_passes.rst``): in the virus's z pass a
-       busy bank draws 1.48 to 1.51 mW from its Liberty and an idle
-       influence SRAM 0.13 mW, so with the limits' 2.3 mW on top sign-off
-       counts 3.8 mW busy and 2.43 mW idle, against 3 mW and 0.2 mW. Both
-       overstate the drop.
+     - Power by pass (``runs/power_passes.rst``, SRAM power as the
+       specification counts it). The limits now add 1.52 mW, so in the
+       virus's z pass sign-off counts a busy bank at 3.00 to 3.03 mW and an
+       idle influence SRAM at 1.65 mW. The recorded run of release 1.1 gives
+       59.28 mW for the pass, and the same pass counted as the specification
+       counts it (3 mW for an SRAM whose chip select is high for 1% of the
+       pass, 0.2 mW for the others) gives 56.25 mW on the same layout.
    * - R10
      - Sparse M5 to M7 straps over the logic band put most of the 18.9 mV
        limit in the rails.
@@ -112,9 +114,11 @@ the specification now carries and the test or run that covers it. A run named
        first floorplan.
      - No global-route overflow, M5 to M7 at 5 to 8% use with the full grid
        in (``runs/route_rect_only.rst``). M8 pairs at a quarter of the bump
-       pitch and straps at the channel rail ends added after the drop maps
-       (``runs/ir_hotspots.rst``); static drop in the virus's z pass 1.57% of
-       VDD and 1.53% of VSS against 2.4% (``runs/virus_ir.rst``).
+       pitch and straps at the channel rail ends added after the drop maps,
+       and a second M5 set above the pin strip for the last clock stages
+       (``runs/ir_hotspots.rst``). Static drop in the virus's z pass 1.42% of
+       VDD and 1.31% of VSS against 2.4% (``runs/virus_ir.rst``, release 1.1
+       recorded run), with M5 at 8.3% use in the logic band.
    * - R11
      - The early SRAM clock alone does not cover the macro's 50 ps input hold
        at FF.

@@ -2,13 +2,13 @@ spinet-fft integration notes
 ============================
 
 ``spinet_fft`` is one flat ASAP7 block with ten fakeram7_2048x39 SRAMs and
-51,461 placed cells. Its core runs at 1.0 GHz on clk_core, and its AHB-Lite
+51,627 placed cells. Its core runs at 1.0 GHz on clk_core, and its AHB-Lite
 slave at 400 MHz on clk_fabric. The grid ports face the charge-spreading unit
 across the south edge, and the clocks, resets, AHB-Lite and test pins sit on
 the west edge. These notes give what the chip needs to place, clock, power
-and test the block. Figures come from the final layout, that of commit
-c429322, which passed the whole sign-off run recorded in commit dbf55d3,
-unless a table says otherwise.
+and test the block. Figures come from the final layout of release 1.1, that
+of commit f39e94a, which passed the whole sign-off run recorded in commit
+b460107 and the release run that followed, unless a table says otherwise.
 
 The LEF abstract, the three timing models and the pin list are committed
 under ``views/``, and the chip should take them from there. Every whole
@@ -203,18 +203,19 @@ the table below. The timing model carries it as its clock-tree paths.
      - TT
      - FF
    * - clk_core
-     - 403
-     - 309
-     - 256
+     - 410
+     - 314
+     - 261
    * - clk_fabric
-     - 108
-     - 83
+     - 111
+     - 85
      - 70
 
-We took these means from the timer on the views' netlist and parasitics with
-the functional constraints. Sign-off's clock check reports 408, 313 and 260 ps
-for clk_core and 108, 83 and 70 ps for clk_fabric on the same layout, up to
-5 ps more, and the derived figures below use the table above.
+These means come from sign-off's clock check with the functional constraints,
+in the recorded whole run on the release 1.1 layout (the layout that commit
+f39e94a builds, run recorded in commit b460107). No port register is clocked
+more than 9.6 ps from its clock's mean there. The figures derived below use
+these means unrounded.
 
 In scan shift both clock ports carry the shift clock, at 10 ns (100 MHz) as
 the shift constraints time it. Chains 0 to 15 shift on clk_core and chain 16
@@ -306,11 +307,12 @@ says. A timer that does not follow this convention must be told which group
 is which. ahb_htrans[0] has no arc, because the slave reads only bit 1 of the
 transfer type.
 
-Most inputs load the chip by 0.7 to 0.8 fF at SS. gout_ready (4.9 fF),
-clk_core and clk_fabric (2.4 fF each), rst_core_n (2.9 fF), rst_fabric_n
-(2.7 fF), test_mode (6.6 fF) and scan_en (9.0 fF) load it more. Outputs may
-drive up to 92 fF. Sign-off timed every port driven by BUFx4_ASAP7_75t_R and
-loaded with 2 fF.
+Most inputs load the chip by 0.7 to 0.9 fF at SS. ahb_hsize[0] (1.0 fF),
+ahb_hsize[2] and ahb_hwrite (2.0 fF each), gin_valid (2.7 fF), gout_ready
+(3.6 fF), clk_core (2.4 fF), clk_fabric (3.3 fF), rst_core_n (2.7 fF),
+rst_fabric_n (1.7 fF), test_mode (8.0 fF) and scan_en (8.5 fF) load it more.
+Outputs may drive up to 92 fF. Sign-off timed every port driven by
+BUFx4_ASAP7_75t_R and loaded with 2 fF.
 
 ``scripts/liberty_arcs.py`` prints the worst arcs of each port group as RST
 tables, at 20 ps transitions on clock and data and a 2 fF load unless told
@@ -339,48 +341,48 @@ have the grid budget on clk_core and 1 ns on clk_fabric in both modes.
      - clk_core
      - 400
      - SS
-     - -52.6
-     - 279.1
+     - -87.6
+     - 304.9
      -
      -
    * -
      -
      -
      - TT
-     - -70.0
-     - 228.1
+     - -90.3
+     - 234.3
      -
      -
    * -
      -
      -
      - FF
-     - -75.7
-     - 201.3
+     - -87.6
+     - 204.6
      -
      -
    * - gout_ready
      - clk_core
      - 400
      - SS
-     - -44.7
-     - 329.6
+     - -18.6
+     - 299.2
      -
      -
    * -
      -
      -
      - TT
-     - -48.4
-     - 255.4
+     - -32.5
+     - 238.4
      -
      -
    * -
      -
      -
      - FF
-     - -44.5
-     - 214.5
+     - -34.5
+     - 203.8
      -
      -
    * - gin_ready
@@ -389,70 +391,70 @@ have the grid budget on clk_core and 1 ns on clk_fabric in both modes.
      - SS
      -
      -
-     - 689.5
-     - 656.8
+     - 721.9
+     - 688.4
    * -
      -
      -
      - TT
      -
      -
-     - 503.8
-     - 485.0
+     - 520.2
+     - 498.2
    * -
      -
      -
      - FF
      -
      -
-     - 401.0
-     - 383.9
+     - 407.6
+     - 390.3
    * - gout_valid, gout_data
      - clk_core
      - 400
      - SS
      -
      -
-     - 737.4
-     - 532.1
+     - 738.2
+     - 529.4
    * -
      -
      -
      - TT
      -
      -
-     - 527.1
-     - 395.3
+     - 531.1
+     - 395.2
    * -
      -
      -
      - FF
      -
      -
-     - 409.8
-     - 317.7
+     - 413.4
+     - 319.2
    * - ahb_* inputs
      - clk_fabric
      - 1,250
      - SS
-     - 558.9
-     - 46.2
+     - 635.1
+     - 57.0
      -
      -
    * -
      -
      -
      - TT
-     - 368.0
-     - 44.2
+     - 423.8
+     - 47.6
      -
      -
    * -
      -
      -
      - FF
-     - 271.2
-     - 41.4
+     - 310.8
+     - 42.0
      -
      -
    * - ahb_* outputs
@@ -461,82 +463,82 @@ have the grid budget on clk_core and 1 ns on clk_fabric in both modes.
      - SS
      -
      -
-     - 373.8
-     - 255.5
+     - 361.4
+     - 237.7
    * -
      -
      -
      - TT
      -
      -
-     - 258.2
-     - 183.6
+     - 249.8
+     - 172.1
    * -
      -
      -
      - FF
      -
      -
-     - 193.0
-     - 142.2
+     - 187.3
+     - 134.4
    * - scan_in[15:0], scan_out[15:0]
      - clk_core
      - 400
      - SS
-     - -135.7
-     - 275.8
-     - 644.9
-     - 509.4
+     - -120.2
+     - 269.6
+     - 603.5
+     - 507.5
    * -
      -
      -
      - TT
-     - -129.1
-     - 224.4
-     - 471.5
+     - -122.8
+     - 226.0
+     - 450.4
      - 385.5
    * -
      -
      -
      - FF
-     - -122.8
-     - 201.4
-     - 374.5
-     - 314.9
+     - -121.9
+     - 202.4
+     - 364.4
+     - 316.3
    * - scan_in[16], scan_out[16]
      - clk_fabric
      - 1,000
      - SS
-     - 27.0
-     - 37.0
-     - 424.0
-     - 398.9
+     - 31.2
+     - 34.0
+     - 299.6
+     - 282.6
    * -
      -
      -
      - TT
-     - 8.6
-     - 36.5
-     - 292.8
-     - 277.0
+     - 12.4
+     - 32.8
+     - 213.6
+     - 201.7
    * -
      -
      -
      - FF
-     - -3.8
-     - 37.3
-     - 218.3
-     - 207.5
+     - 0.4
+     - 33.4
+     - 164.3
+     - 155.4
 
 The arcs count from the block's clock pin, and so include its clock tree. To
 compare them with a budget, add the mean register arrival above to a setup
 arc and subtract it from a clock-to-output arc. At SS the block then takes at
-most 359 ps of a core cycle for an input (gout_ready) and 334 ps for an output
+most 391 ps of a core cycle for an input (gout_ready) and 328 ps for an output
 (gout_data), where a 400 ps budget leaves it 600 ps less 30 ps of
-uncertainty. On the fabric clock it takes 667 ps for an input (ahb_hwdata)
-and 266 ps for an output (ahb_hrdata), of the 1,250 ps left. With the
+uncertainty. On the fabric clock it takes 746 ps for an input (ahb_hsize)
+and 251 ps for an output (ahb_hrdata), of the 1,250 ps left. With the
 budgets' minimum external delay of 0, every input holds with about 28 ps or
-more to spare at FF (ahb_* inputs, 42 ps on the grid ports), which covers the
+more to spare at FF (ahb_* inputs, 57 ps on the grid ports), which covers the
 8 ps of hold uncertainty. At TT and SS every input holds with more.
 
 .. list-table:: Clock pins in the model (ps, 20 ps transition)
@@ -549,44 +551,46 @@ more to spare at FF (ahb_* inputs, 42 ps on the grid ports), which covers the
      - clock tree, latest sink
    * - clk_core
      - SS
-     - 970.5
-     - 342.0
-     - 423.1
+     - 975.1
+     - 338.1
+     - 439.3
    * - clk_core
      - TT
-     - 695.6
-     - 262.4
-     - 326.2
+     - 697.1
+     - 258.9
+     - 341.8
    * - clk_core
      - FF
-     - 554.8
-     - 216.2
-     - 271.8
+     - 551.2
+     - 212.8
+     - 285.9
    * - clk_fabric
      - SS
-     - 1,040.2
-     - 100.6
-     - 108.1
+     - 1,060.0
+     - 100.2
+     - 107.8
    * - clk_fabric
      - TT
-     - 715.8
-     - 79.6
-     - 85.4
+     - 732.0
+     - 78.4
+     - 85.1
    * - clk_fabric
      - FF
-     - 535.3
-     - 66.9
-     - 72.0
+     - 549.7
+     - 65.5
+     - 71.8
 
-The tree clocks the SRAMs 50 to 52 ps before the registers' mean at SS, on
+The tree clocks the SRAMs 53 to 57 ps before the registers' mean at SS, on
 purpose, to give the bank reads margin, so the earliest clk_core sink lies
 well below the mean. The minimum period of clk_core comes from paths inside
-the block, of which the bank read is the tightest, and every path through an
-SRAM rests on the macro's typical-only view with a 10% derate at every corner.
+the block, of which the split-scale-merge and lane rotator multiplies are the
+tightest (run record *Worst paths of the release 1.1 layout*). Every path
+through an SRAM rests on the macro's typical-only view with a 10% derate at
+every corner.
 Those figures are estimates (*spinet-fft specification*, Timing budget).
 
-The reset pins carry a setup arc in the model (-295.3 ps for rst_core_n and
-125.7 ps for rst_fabric_n at SS), from the synchronizer's first flop. Both
+The reset pins carry a setup arc in the model (-295.9 ps for rst_core_n and
+160.8 ps for rst_fabric_n at SS), from the synchronizer's first flop. Both
 resets are asynchronous and synchronized inside, so the chip need not time
 them against either clock. The block's constraints bound the reset wire
 inside the block to 1 ns.
@@ -640,9 +644,12 @@ bump row, halfway between rows and at the quarter points between them. The
 lowest strap lies 8.7 um above the core's south edge. The pairs tie to M9 by
 via arrays where they cross.
 
-Below M8 the block has M7, M6 and M5 straps at a 5.4 um pitch, M5 tied to the
-SRAMs' M4 rails, and M1 and M2 rails on the rows. In each of the five channels
-between the macros the rows stop at the macros' halo. One more M5 strap runs
+Below M8 the block has M7 and M6 straps at a 5.4 um pitch for each net, two
+sets of M5 straps at that pitch, 1.35 um apart, and M1 and M2 rails on the
+rows. Every rail therefore meets an M5 strap of its own net within 2 um. The
+second M5 set stops at the top of the 3 um south pin strip, so the grid pins
+keep the positions of release 1.0. M5 ties to the SRAMs' M4 rails. In each of
+the five channels between the macros the rows stop at the macros' halo. One more M5 strap runs
 along each side of the channel at the rail ends (ten in all, each from about
 y = 72.5 um to the north edge of the core), so that those rails are fed at
 both ends.
@@ -663,9 +670,10 @@ leaves of the limit (3% of the supply at 1.25 times the virus's power, which is
 
 Sign-off's power and IR checks take the virus's z pass, from 85,804 to
 94,095 ns of its run (8.29 us), which is its highest-power pass. The
-influence table load over AHB-Lite lies before it. The limits add 2.3 mW to
-each SRAM's Liberty power, which is a busy SRAM's 3 mW less the 0.67 to
-0.78 mW that the macro's Liberty gives it over the virus's whole run.
+influence table load over AHB-Lite lies before it. The limits add 1.52 mW to
+each SRAM's Liberty power, so a busy bank counts 3.00 to 3.03 mW in that
+pass, as the specification counts it, and an idle influence SRAM 1.65 mW
+against 0.2 mW.
 
 .. list-table:: Figures of the final sign-off run
    :header-rows: 1
@@ -673,56 +681,61 @@ each SRAM's Liberty power, which is a busy SRAM's 3 mW less the 0.67 to
    * - figure
      - value
    * - run
-     - whole sign-off, PASS, on the layout of commit c429322, run from a
+     - whole sign-off, PASS, on the layout of commit f39e94a, run from a
        fresh clone with ``make signoff SIGNOFF_FLAGS=--record``, figures
-       recorded in commit dbf55d3
+       recorded in commit b460107
    * - placed cells
-     - 51,461, with 8,711.7 um2 of standard cell area
+     - 51,627, with 8,695.9 um2 of standard cell area
    * - die
      - 82,983.3 um2
    * - setup WNS at SS, func and shift
-     - +35.4 ps and +650.0 ps
+     - +29.9 ps and +628.0 ps
    * - hold WNS at FF, func and shift
-     - +10.1 ps
+     - +9.0 ps
    * - power on the virus in its z pass (test=virus, TT)
-     - 66.63 mW, of which 31.4 mW in the standard cells and 35.2 mW in the
-       SRAMs (12.2 mW from the macro's Liberty and 2.3 mW added to each)
+     - 59.28 mW, of which 31.85 mW in the standard cells (5.40 mW in the
+       clock tree) and 27.43 mW in the SRAMs (12.23 mW from the macro's
+       Liberty and 1.52 mW added to each)
+   * - the same pass with the SRAMs counted as the specification counts them
+     - 56.25 mW (3 mW for each of the eight busy banks, 0.2 mW for each
+       idle influence SRAM)
 
-.. list-table:: Worst static drop in the virus's z pass, release run on the same layout
+.. list-table:: Worst static drop in the virus's z pass, recorded run
    :header-rows: 1
 
    * - figure
      - VDD
      - VSS
    * - worst drop (mV)
-     - 10.97
-     - 10.74
+     - 9.95
+     - 9.14
    * - worst drop (% of 0.7 V)
-     - 1.57
-     - 1.53
+     - 1.42
+     - 1.31
    * - where (um of the block's die)
-     - (269.2, 5.1), a lane 1 clock leaf
-     - (35.2, 7.6), a lane 0 clock leaf
+     - (273.0, 2.4), a lane 1 delay-line register in the south pin strip
+     - (38.7, 2.7), a lane 0 delay-line register in the south pin strip
    * - share of the 2.4% limit taken by the block
-     - 65%
-     - 64%
+     - 59%
+     - 54%
    * - left to the chip at the block's bumps, at the virus's power
-     - 0.83% (5.8 mV)
-     - 0.87% (6.1 mV)
+     - 0.98% (6.9 mV)
+     - 1.09% (7.7 mV)
 
 On the final layout the workload's drop in its own z pass is 10.77 mV on VDD and 10.59 mV on VSS, at 65.96 mW.
 The IR report gives the power by group and the drop in other windows (run
 record *Power virus and static IR drop*).
 
-We compared the virus with the workload pass by pass, on the layout of commit
-229621b, the one before the denser M8 mesh (run record *Power virus against
-the workload, pass by pass*). The virus draws more than the workload in every
-pass of a convolution, by 1.0% in the z pass and by up to 15.7% in the
-inverse z pass, so it is the worst case that the review asked for (*Design
-review*, R1, now closed). In its z pass the workload drew 65.82 mW there.
-Over whole runs the workload draws more, only because the virus run spends
-almost half its time loading the influence table, which lies outside every
-pass.
+We compared the virus with the workload pass by pass (run record *Power
+virus against the workload, pass by pass*). On the layout of release 1.0 the
+virus drew more than the workload in every pass of a convolution, and on this
+layout it does so in the y, z, fused and inverse z passes that we ran again,
+by 1.1% in the z pass and by up to 18.2% in the inverse z pass. It is
+therefore the worst case that the review asked for (*Design review*, R1,
+closed). Over whole runs the workload draws more, only because the virus run
+spends almost half its time loading the influence table, which lies outside
+every pass. The z pass is the virus's highest whether the SRAMs are counted
+as sign-off counts them (59.28 mW) or as the specification does (56.25 mW).
 
 Test
 ----
@@ -801,11 +814,12 @@ Estimates and what was not checked
   Paths through the SRAMs are timed on it with a 10% derate at every corner,
   and a real macro at SS would be slower, so those paths, the minimum period
   of clk_core and the SRAMs' power are estimates. The recorded run counts
-  2.3 mW on top of each SRAM's Liberty power. In the virus's z pass that
-  makes 3.8 mW for a busy bank and 2.43 mW for an idle influence SRAM,
-  against the specification's 3 mW busy and 0.2 mW idle, so the power and
-  drop figures overstate the SRAMs' share (run record *Power virus against
-  the workload, pass by pass*, SRAM power).
+  1.52 mW on top of each SRAM's Liberty power. In the virus's z pass that
+  makes 3.00 to 3.03 mW for a busy bank, as the specification's 3 mW, and
+  1.65 mW for an idle influence SRAM against its 0.2 mW, so the power and
+  drop figures overstate the idle SRAMs' share (run record *Power virus
+  against the workload, pass by pass*, SRAM power as the specification counts
+  it).
 * The kit has no layout of fakeram7_2048x39. The GDS holds it as an empty
   cell, and DRC and LVS took it as a black box by its LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'

@@ -876,9 +876,8 @@ Connecting the SRAM clock gates to the register tree as leaves made the macros'
 clock 108 ps late instead of early, because the nets above a leaf run along the
 macro row. The gates therefore get a separate branch, taken from the trunk
 stage that brings the macros' clock nearest the target time. On the final
-layout, with extracted wires, the SRAM clocks arrive 50 to 52 ps before the
-registers' mean at the slow corner and 30 to 36 ps before it at the fast
-corner.
+layout of release 1.1, with extracted wires, the SRAM clocks arrive 53 to
+57 ps before the registers' mean at the slow corner.
 
 Synthesis spends whatever slack a path has on area and keeps no margin, so the
 placed design meets the period by about 35 ps whatever the pipeline depth. A
@@ -899,7 +898,8 @@ alternating as a checkerboard with VDD at (25, 25). The grid has M1 and M2
 rails, M5 and M6 straps that also tie the macros' M4 rails, M7 straps, and M8
 and M9 as a mesh under the bumps. Signals stay on M1 to M7. The logic band
 draws most of the current, so the M5 to M7 straps run at one pitch of 5.4 um
-across it, offset from the south pin tracks. M7 straps are 0.544 um wide,
+across it, offset from the south pin tracks, with a second M5 set between
+them above the pin strip. M7 straps are 0.544 um wide,
 within the 0.64 um that the PDK allows on M7. In a strip 3 um deep at the
 south pin edge only M5 continues, and M6 and M7 stop short of it.
 
@@ -908,8 +908,8 @@ Static drop is linear in current, and the limit is therefore 2.4% at the
 virus's power, which is how sign-off judges it. Each bump feeds the M9 strap
 of its own net under its pad. A busy SRAM counts 3 mW and an idle one 0.2 mW.
 The macro's Liberty was expected to carry about 2.8 mW at 1 GHz. Over the
-virus's whole run it gives 0.67 to 0.78 mW for each SRAM, and the limits add
-2.3 mW on top. In the virus's z pass, the window that sign-off's drop check
-takes, a busy bank draws 1.5 mW from its Liberty and an idle influence SRAM
-0.13 mW, so sign-off counts 3.8 mW and 2.43 mW for them. Both overstate the
-drop, and the block meets the limit with them.
+virus's whole run it gives 0.67 to 0.78 mW for each SRAM. In the virus's z
+pass, the window that sign-off's drop check takes, a busy bank draws 1.5 mW
+from its Liberty and an idle influence SRAM 0.13 mW. The limits add 1.52 mW
+to every SRAM, so sign-off counts a busy bank at 3.0 mW, as specified, and an
+idle influence SRAM at 1.65 mW, which overstates the drop slightly.
