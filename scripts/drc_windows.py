@@ -3,6 +3,7 @@
 import argparse
 import glob
 import json
+import math
 import sys
 from pathlib import Path
 
@@ -29,13 +30,35 @@ def window_of(path):
     return int(centre.x // WINDOW_UM), int(centre.y // WINDOW_UM)
 
 
+def die_grid(run):
+    path = Path(run) / "layout" / "final.def"
+    if not path.exists():
+        sys.exit(f"drc windows: {path} not found")
+    units, box = None, None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["UNITS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                box = [float(word) for word in words if word.lstrip("-").isdigit()]
+                break
+    if units is None or box is None:
+        sys.exit(f"drc windows: {path} has no UNITS or DIEAREA")
+    return (math.ceil((max(box[0::2]) - min(box[0::2])) / units / WINDOW_UM),
+            math.ceil((max(box[1::2]) - min(box[1::2])) / units / WINDOW_UM))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off output folders of runs that held the drc check")
+    parser.add_argument("--map", action="store_true",
+                        help="print the die's windows, each marked by the first run that checked it")
     args = parser.parse_args()
 
-    union = set()
-    for run in args.runs:
+    columns, rows = die_grid(args.runs[0])
+    first_run = {}
+    for number, run in enumerate(args.runs):
         paths = sorted(glob.glob(str(Path(run) / "drc" / "window*.gds")))
         report = Path(run) / "report.json"
         if not paths or not report.exists():
@@ -46,12 +69,24 @@ def main():
         windows = {window_of(path) for path in paths}
         if len(windows) != len(paths):
             sys.exit(f"drc windows: {run} has {len(paths)} window files but {len(windows)} distinct windows")
+        outside = [window for window in windows if not (0 <= window[0] < columns and 0 <= window[1] < rows)]
+        if outside:
+            sys.exit(f"drc windows: {run} has windows outside the die's {columns} x {rows}, e.g. {outside[0]}")
         figures = drc["figures"]
+        new = windows - first_run.keys()
         print(f"{run}: {drc['status']}, {len(windows)} windows, "
               f"{figures['drc_violations']['value']} violations, {figures['drc_stock_markers']['value']} stock markers, "
-              f"{len(windows - union)} windows not in the runs before")
-        union |= windows
-    print(f"together: {len(union)} distinct windows")
+              f"{len(new)} windows not in the runs before")
+        for window in new:
+            first_run[window] = number
+    print(f"together: {len(first_run)} of the die's {columns * rows} windows ({100 * len(first_run) / (columns * rows):.1f}%)")
+
+    # Runs are marked 0 to 9, then a to z; unchecked windows are dots. North is up.
+    if args.map:
+        symbols = "0123456789abcdefghijklmnopqrstuvwxyz"
+        for row in reversed(range(rows)):
+            print("".join(symbols[first_run[(column, row)] % len(symbols)] if (column, row) in first_run else "."
+                          for column in range(columns)))
 
 
 if __name__ == "__main__":

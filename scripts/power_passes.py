@@ -67,14 +67,15 @@ def limits_adder(path):
 
 
 # RUNS
-def launch(out, run, window, checks, layout):
+def launch(out, run, window, checks, layout, cores):
     name, start, end = window
     tag = tag_of(run, window)
     config = out / f"{tag}.toml"
     subprocess.run([sys.executable, "scripts/workload_config.py", "--run", RUNS[run], "--from-figure", start,
                     "--to-figure", end] + (["--layout", layout] if layout else []) + [str(config)], check=True)
     with open(out / f"{tag}.log", "w") as log:
-        status = subprocess.run(["signoff", "run", str(config), "--only", checks, "--out", str(out / tag)],
+        cores_flag = ["-j", str(cores)] if cores else []
+        status = subprocess.run(["signoff", "run", str(config), "--only", checks, "--out", str(out / tag)] + cores_flag,
                                 stdout=log, stderr=subprocess.STDOUT).returncode
     return f"{run} {name}: sign-off exited {status}" if status else None
 
@@ -228,7 +229,8 @@ def highest(rows, column):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="build/signoff/passes")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
+    parser.add_argument("--cores", type=int, help="cores for each run (default sign-off's)")
     parser.add_argument("--limits", type=Path, default=LIMITS, help="limits file that holds the SRAM adder")
     parser.add_argument("--macro-mw", type=float,
                         help="power that the runs added to each SRAM (default the limits' figure)")
@@ -259,7 +261,7 @@ def main():
         checks = "power,ir" if args.ir else "power"
         with ThreadPoolExecutor(args.jobs) as pool:
             failed += [reason for reason in pool.map(
-                lambda job: launch(out, job[0], job[1], checks, args.layout), jobs) if reason]
+                lambda job: launch(out, job[0], job[1], checks, args.layout, args.cores), jobs) if reason]
     elif not out.is_dir():
         sys.exit(f"power passes: {out} not found")
 
