@@ -722,7 +722,8 @@ against 0.2 mW.
      - 0.98% (6.9 mV)
      - 1.09% (7.7 mV)
 
-On the final layout the workload's drop in its own z pass is 10.77 mV on VDD and 10.59 mV on VSS, at 65.96 mW.
+On the final layout the workload's drop in its own z pass is 9.49 mV on VDD
+and 9.00 mV on VSS, at 58.62 mW.
 The IR report gives the power by group and the drop in other windows (run
 record *Power virus and static IR drop*).
 

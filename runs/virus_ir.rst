@@ -5,9 +5,9 @@ This is the block's IR report for hand-off. Sign-off's power and IR checks
 run the power virus (``+test=virus``) on the final netlist with its extracted
 parasitics, at the typical corner and the signed-off period, in the window of
 the virus's highest-power pass, the z pass (``runs/power_passes.rst``). The
-figures below come from the release run on the layout that commit c429322
-builds (``signoff run signoff/spinet_fft.toml --release``), which equals the
-recorded run's layout.
+figures below come from the recorded whole run of release 1.1 on the layout
+that commit f39e94a builds (``make signoff SIGNOFF_FLAGS=--record`` from a
+fresh clone), which the release run then judged again.
 
 .. code-block:: text
 
@@ -29,17 +29,25 @@ Power
    * - group
      - power
    * - standard cells, clock tree included
-     - 31.41 mW
+     - 31.85 mW
    * - of which the clock tree
-     - 5.01 mW
+     - 5.40 mW
    * - of which sequential and combinational
-     - 18.15 mW and 8.25 mW
+     - 18.18 mW and 8.27 mW
    * - SRAMs, Liberty
      - 12.23 mW
-   * - SRAMs, the limits' 2.3 mW for each of ten
-     - 23.0 mW
+   * - SRAMs, the limits' 1.52 mW for each of ten
+     - 15.2 mW
    * - total
-     - 66.63 mW
+     - 59.28 mW
+   * - total with the SRAMs counted as the specification counts them
+     - 56.25 mW
+
+A busy bank counts 3.00 to 3.03 mW in this pass, its Liberty's 1.48 to
+1.51 mW plus 1.52 mW, as the specification's 3 mW. The two influence SRAMs
+are idle in the z pass and count 1.65 mW each against the specification's
+0.2 mW, because one figure serves every instance, so the total is 3.0 mW
+above the specification's count.
 
 Drop
 ----
@@ -52,25 +60,30 @@ Drop
      - worst drop, VDD
      - worst rise, VSS
    * - virus, z pass (sign-off)
-     - 66.63 mW
-     - 10.97 mV (1.57%)
-     - 10.74 mV (1.53%)
+     - 59.28 mW
+     - 9.95 mV (1.42%)
+     - 9.14 mV (1.31%)
    * - virus, whole convolution (load to unload)
-     - 59.05 mW
-     - 7.72 mV (1.10%)
-     - 7.52 mV (1.07%)
+     - 51.59 mW
+     - 7.11 mV (1.02%)
+     - 6.44 mV (0.92%)
    * - workload, z pass
-     - 65.96 mW
-     - 10.77 mV (1.54%)
-     - 10.59 mV (1.51%)
+     - 58.62 mW
+     - 9.49 mV (1.36%)
+     - 9.00 mV (1.29%)
+
+The two further rows come from sign-off's power and IR checks alone on a copy
+of the same layout, in configurations that ``scripts/workload_config.py``
+writes (``build/signoff/ir11``).
 
 The limit is 2.4% of the 0.7 V supply (16.8 mV), which is 3% at 1.25 times
-the virus's power. The block takes 65% of that on VDD and 64% on VSS, and
-leaves 5.8 mV (0.83%) and 6.1 mV (0.87%) to the chip's own drop up to the
-bumps. The worst VDD pin is a lane 1 clock leaf at (269.2, 5.1) um and the
-worst VSS pin a lane 0 clock leaf at (35.2, 7.6) um, both in the band below
-the first bump row, where the clock leaves of the lanes' gated clocks sit
-among the lane logic.
+the virus's power. The block takes 59% of that on VDD and 54% on VSS, and
+leaves 6.9 mV (0.98%) and 7.7 mV (1.09%) to the chip's own drop up to the
+bumps. The worst pins on both rails are lane delay-line registers in the
+3 um south pin strip, lane 1 at (273.0, 2.4) um on VDD and lane 0 at
+(38.7, 2.7) um on VSS. The strip holds the grid ports' registers and is fed
+along one set of M5 straps, and the lanes are the densest current in the
+block, between bumps of the same net 100 um apart.
 
 .. image:: virus_ir_VDD.png
    :width: 700
@@ -90,40 +103,43 @@ The maps show the worst pin in each 2 um bin (``make ir-map``,
      - VSS worst
      - VSS 99%
    * - lane 0 rotator multipliers
-     - 8.32
-     - 7.20
-     - 10.04
-     - 9.13
+     - 7.02
+     - 6.25
+     - 8.84
+     - 8.46
    * - lane 1 rotator multipliers
-     - 9.16
-     - 8.48
-     - 7.00
-     - 5.82
+     - 8.53
+     - 8.09
+     - 5.09
+     - 4.79
    * - lane 0 split-scale-merge multipliers
-     - 6.42
-     - 5.63
-     - 4.93
-     - 4.31
+     - 5.74
+     - 5.09
+     - 4.20
+     - 3.82
    * - lane 1 split-scale-merge multipliers
-     - 5.86
-     - 4.99
-     - 4.67
-     - 4.01
-   * - last clock stages (318 cells)
-     - 10.97
-     - 10.29
-     - 10.74
-     - 10.17
+     - 5.38
+     - 4.70
+     - 4.50
+     - 4.07
+   * - last clock stages (588 cells)
+     - 8.72
+     - 8.49
+     - 8.89
+     - 8.47
    * - SRAM supply points (one for each SRAM)
-     - 2.43 to 3.59
+     - 1.88 to 2.85
      - -
-     - 2.46 to 3.43
+     - 1.90 to 2.71
      - -
    * - surrounding logic
-     - 10.85
-     - 8.91
-     - 10.74
-     - 8.68
+     - 9.95
+     - 8.41
+     - 9.14
+     - 8.11
+
+The last clock stages are below the surrounding logic at the worst pin on
+both rails and above it at the 99th percentile (``runs/ir_hotspots.rst``).
 
 Not checked
 -----------
@@ -131,6 +147,6 @@ Not checked
 * The drop is static. Dynamic drop at the clock edge was not analysed.
 * Activity comes from a simulation without cell delays, so glitch power is
   left out.
-* The SRAMs' power is their typical Liberty view plus the limits' 2.3 mW,
-  which overstates a busy bank by 0.8 mW and an idle influence SRAM by
-  2.2 mW (``runs/power_passes.rst``). Each SRAM's current enters at one point.
+* The SRAMs' power is their typical Liberty view plus the limits' 1.52 mW,
+  which overstates an idle influence SRAM by 1.45 mW
+  (``runs/power_passes.rst``). Each SRAM's current enters at one point.
