@@ -130,7 +130,8 @@ core.
      - 0
      - 0
      - 8,696, 53.2%
-     - ``ir_hotspots.rst``, ``virus_ir.rst``, ``worst_paths.rst``
+     - ``signoff_1_1.rst``, ``ir_hotspots.rst``, ``virus_ir.rst``,
+       ``worst_paths.rst``
 
 The first three rows were placed from the RTL before the deeper lane and
 split-scale-merge pipelines, the others from the RTL with them.
