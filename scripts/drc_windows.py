@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Counts the 10 um windows that sign-off's sampled DRC runs have checked, alone and together."""
+"""Counts the windows that sign-off's sampled DRC runs have checked, alone and together."""
 import argparse
 import glob
 import json
@@ -12,9 +12,10 @@ import klayout.db as db
 WINDOW_UM = 10.0
 
 
-# Each window's GDS holds every shape that touches the window, so long straps and rails run past it. Vias and
-# other small shapes stay close to it, and their extent gives the window.
-def window_of(path):
+# The die is cut into as many windows as 10 um steps fit, each a little under 10 um (339.984 / 34 by
+# 244.08 / 25 on this block). Each window's GDS holds every shape that touches the window, so long straps and
+# rails run past it. Vias and other small shapes stay close to it, and the middle of their extent gives the window.
+def window_of(path, grid):
     layout = db.Layout()
     layout.read(path)
     cell = layout.top_cell()
@@ -27,7 +28,8 @@ def window_of(path):
     if box.empty():
         raise SystemExit(f"drc windows: {path} holds no small shape to place it by")
     centre = box.center()
-    return int(centre.x // WINDOW_UM), int(centre.y // WINDOW_UM)
+    (columns, rows), (width, height) = grid
+    return int(centre.x // (width / columns)), int(centre.y // (height / rows))
 
 
 def die_grid(run):
@@ -45,8 +47,9 @@ def die_grid(run):
                 break
     if units is None or box is None:
         sys.exit(f"drc windows: {path} has no UNITS or DIEAREA")
-    return (math.ceil((max(box[0::2]) - min(box[0::2])) / units / WINDOW_UM),
-            math.ceil((max(box[1::2]) - min(box[1::2])) / units / WINDOW_UM))
+    width = (max(box[0::2]) - min(box[0::2])) / units
+    height = (max(box[1::2]) - min(box[1::2])) / units
+    return (math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)), (width, height)
 
 
 def main():
@@ -56,7 +59,8 @@ def main():
                         help="print the die's windows, each marked by the first run that checked it")
     args = parser.parse_args()
 
-    columns, rows = die_grid(args.runs[0])
+    grid = die_grid(args.runs[0])
+    columns, rows = grid[0]
     first_run = {}
     for number, run in enumerate(args.runs):
         paths = sorted(glob.glob(str(Path(run) / "drc" / "window*.gds")))
@@ -66,7 +70,7 @@ def main():
         drc = json.loads(report.read_text())["checks"].get("drc")
         if drc is None:
             sys.exit(f"drc windows: {run} did not run the drc check")
-        windows = {window_of(path) for path in paths}
+        windows = {window_of(path, grid) for path in paths}
         if len(windows) != len(paths):
             sys.exit(f"drc windows: {run} has {len(paths)} window files but {len(windows)} distinct windows")
         outside = [window for window in windows if not (0 <= window[0] < columns and 0 <= window[1] < rows)]
