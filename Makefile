@@ -1,10 +1,40 @@
 PYTHON ?= python3
-FLOW := build/flow
+SIGNOFF_CONFIG ?= signoff/spinet_fft.toml
+
+# SPEED GRADE
+# The core clock in MHz. The default grade, 1000, builds in build/ and keeps its views under views/; the 1200 MHz
+# grade builds in build/1200/ and keeps its views under views/1200/. The constraints take the core period from
+# SPINET_GRADE, and sign-off takes the grade with -D.
+GRADE ?= 1000
+GRADES := 1000 1200
+ifneq ($(words $(filter $(GRADE),$(GRADES))),1)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+# Sign-off runs the bench and the power workload at the period of design.json's first clock, so the faster grade
+# has a copy of design.json with its core period, written by scripts/grade_design.py.
+ifeq ($(GRADE),1000)
+GRADE_DIR := build
+COMMITTED_VIEW_DIR := views
+RUN_NAME := spinet_fft
+DESIGN := design.json
+else
+GRADE_DIR := build/$(GRADE)
+COMMITTED_VIEW_DIR := views/$(GRADE)
+RUN_NAME := spinet_fft_$(GRADE)
+DESIGN := $(GRADE_DIR)/design.json
+$(DESIGN): design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --grade $(GRADE) design.json $@
+endif
+export SPINET_GRADE := $(GRADE)
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D grade=$(GRADE)
+# The whole run's folder; a release run is given one of its own.
+SIGNOFF_OUT ?= build/signoff/$(RUN_NAME)
+
+FLOW := $(GRADE_DIR)/flow
 SYNTH_DIR := $(FLOW)/synth
 NETLIST := $(SYNTH_DIR)/spinet_fft.synth.v
 FUNC_SDC := constraints/spinet_fft.func.sdc
 SHIFT_SDC := constraints/spinet_fft.shift.sdc
-SIGNOFF_CONFIG ?= signoff/spinet_fft.toml
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 
@@ -116,7 +146,7 @@ $(FINAL).gds: $(FLOW)/gds.sum
 
 # VIEWS
 # Each corner's views are written by a separate session.
-VIEWS := build/views
+VIEWS := $(GRADE_DIR)/views
 INPUTS_views = $(FINAL).def $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl $(FLOW_COMMON) $(TOOL_INPUTS)
 $(FLOW)/views.sum: $(FINAL).def
 views: $(VIEWS)/spinet_fft.fast.lib
@@ -129,8 +159,8 @@ $(VIEWS)/spinet_fft.fast.lib: $(FLOW)/views.sum
 # ones just built.
 COMMITTED_VIEWS := spinet_fft.lef spinet_fft.slow.lib spinet_fft.typical.lib spinet_fft.fast.lib spinet_fft.pins.txt
 views-commit: $(VIEWS)/spinet_fft.fast.lib
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p $(COMMITTED_VIEW_DIR)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/
 
 # PICTURE
 # The cells are shaded by unit, which scripts/units.py finds from the netlist's connections.
@@ -140,16 +170,16 @@ doc/layout.png: $(FINAL).def $(FINAL).v flow/picture.py scripts/units.py
 
 # DROP MAPS
 # The maps read the copy of the layout that the run keeps, so that the run's pins and the layout's cells match.
-IR_RUN ?= build/signoff/spinet_fft
+IR_RUN ?= build/signoff/$(RUN_NAME)
 .PHONY: ir-map
 ir-map:
-	$(PYTHON) scripts/ir_map.py $(IR_RUN) --out build/pictures
+	$(PYTHON) scripts/ir_map.py $(IR_RUN) --out $(GRADE_DIR)/pictures
 
 # SIGN-OFF
 # The whole run, from the layout that the stages above leave. Run alone, it takes about 50 minutes.
 # SIGNOFF_FLAGS passes --record or --release.
-signoff: $(FINAL).gds $(NETLIST) $(VIEWS)/spinet_fft.fast.lib
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+signoff: $(FINAL).gds $(NETLIST) $(VIEWS)/spinet_fft.fast.lib $(DESIGN)
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # The project's checks on the final layout: a shift through every scan chain, the four-state power-up, and
@@ -158,15 +188,16 @@ own-checks: $(FINAL).def
 	$(PYTHON) scripts/scan_flush.py $(FINAL).v --chains $(FLOW)/4_place_chains.txt
 	$(PYTHON) scripts/reset_x.py
 	$(PYTHON) scripts/reset_x.py --netlist $(FINAL).v
-	$(PYTHON) scripts/targets.py --def $(FINAL).def --reports $(FLOW)/7_eco
+	$(PYTHON) scripts/targets.py --def $(FINAL).def --reports $(FLOW)/7_eco --grade $(GRADE) \
+		--run $(SIGNOFF_OUT)
 
 # The sustained workload's power and drop on the same layout, for comparison with the virus's.
-workload-power: $(FINAL).gds $(NETLIST)
-	$(PYTHON) scripts/workload_config.py build/signoff/spinet_fft_workload.toml
-	signoff run build/signoff/spinet_fft_workload.toml --only power,ir --out build/signoff/workload
+workload-power: $(FINAL).gds $(NETLIST) $(DESIGN)
+	$(PYTHON) scripts/workload_config.py --grade $(GRADE) build/signoff/$(RUN_NAME)_workload.toml
+	signoff run build/signoff/$(RUN_NAME)_workload.toml -D grade=$(GRADE) --only power,ir --out build/signoff/$(RUN_NAME)_workload
 
-signoff-timing: $(FINAL).def $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/timing
+signoff-timing: $(FINAL).def $(NETLIST) $(DESIGN)
+	$(SIGNOFF) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/$(RUN_NAME)_timing
 
 # CHECKS
 INPUTS_equiv = $(FLOW)/4_place.odb $(NETLIST) $(SYNTH_RTL) $(FLOW_COMMON) $(TOOL_INPUTS)
@@ -175,11 +206,12 @@ equiv: $(FLOW)/equiv/passed
 $(FLOW)/equiv/passed: $(FLOW)/equiv.sum
 	$(call timed,$(call prove,$(FLOW)/4_place.v,$(SYNTH_DIR)/stages,$(FLOW)/equiv,$(SYNTH_RTL)),equiv)
 
-INPUTS_early = $(FLOW)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/spinet_fft.limits.toml design.json
-$(FLOW)/early.sum: $(FLOW)/4_place.odb
+INPUTS_early = $(FLOW)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/spinet_fft.limits.toml \
+	signoff/grade_$(GRADE).toml $(DESIGN)
+$(FLOW)/early.sum: $(FLOW)/4_place.odb $(DESIGN)
 early: $(FLOW)/early.passed
 $(FLOW)/early.passed: $(FLOW)/early.sum
-	$(call timed,signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def,early)
+	$(call timed,$(SIGNOFF) --early $(FLOW)/4_place.def,early)
 	@grep -E '^SIGNOFF' $(FLOW)/logs/early.log | tail -1
 	@touch $@
 
@@ -201,12 +233,14 @@ bench:
 
 # Sign-off's function checks on the RTL: the lock, design.json, every bench run, coverage (from RTL freeze on) and
 # the mutants.
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+function: $(DESIGN)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 test: model vectors-check function
 
+# The faster grade's constraints and placement are checked too, in its own build folder.
 check: test check-floorplan equiv early
+	$(MAKE) GRADE=1200 check-floorplan early
 
 clean-flow:
 	rm -rf $(FLOW)

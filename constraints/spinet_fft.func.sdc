@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The core period is the speed grade's. SPINET_GRADE holds the grade in MHz: the Makefile exports it to the flow,
+# and sign-off's functional mode sets it from -D grade.
+set grade_periods_ps {1000 1000 1200 833}
+if {![info exists ::env(SPINET_GRADE)] || ![dict exists $grade_periods_ps $::env(SPINET_GRADE)]} {
+    error "spinet_fft.func.sdc: SPINET_GRADE must be one of [dict keys $grade_periods_ps]"
+}
+create_clock -name clk_core -period [dict get $grade_periods_ps $::env(SPINET_GRADE)] [get_ports clk_core]
 create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 75 [get_clocks clk_fabric]

@@ -67,11 +67,11 @@ def limits_adder(path):
 
 
 # RUNS
-def launch(out, run, window, checks, layout, cores):
+def launch(out, run, window, checks, layout, cores, grade):
     name, start, end = window
     tag = tag_of(run, window)
     config = out / f"{tag}.toml"
-    subprocess.run([sys.executable, "scripts/workload_config.py", "--run", RUNS[run], "--from-figure", start,
+    subprocess.run([sys.executable, "scripts/workload_config.py", "--grade", grade, "--run", RUNS[run], "--from-figure", start,
                     "--to-figure", end] + (["--layout", layout] if layout else []) + [str(config)], check=True)
     with open(out / f"{tag}.log", "w") as log:
         cores_flag = ["-j", str(cores)] if cores else []
@@ -236,7 +236,8 @@ def main():
                         help="power that the runs added to each SRAM (default the limits' figure)")
     parser.add_argument("--tabulate", action="store_true", help="table the existing runs under --out, run none")
     parser.add_argument("--ir", action="store_true", help="run the IR check in each window too")
-    parser.add_argument("--layout", help="folder that holds a copy of build/flow/final, read in its place")
+    parser.add_argument("--grade", default="1000", help="speed grade in MHz (default 1000)")
+    parser.add_argument("--layout", help="folder that holds a copy of the grade's flow/final, read in its place")
     parser.add_argument("--only-pass", action="append", help="pass names to run or table (default all)")
     args = parser.parse_args()
 
@@ -261,7 +262,7 @@ def main():
         checks = "power,ir" if args.ir else "power"
         with ThreadPoolExecutor(args.jobs) as pool:
             failed += [reason for reason in pool.map(
-                lambda job: launch(out, job[0], job[1], checks, args.layout, args.cores), jobs) if reason]
+                lambda job: launch(out, job[0], job[1], checks, args.layout, args.cores, args.grade), jobs) if reason]
     elif not out.is_dir():
         sys.exit(f"power passes: {out} not found")
 

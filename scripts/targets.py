@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -18,6 +19,9 @@ UTILIZATION_TOLERANCE = 0.03
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.02
 TOP_SIGNAL_LAYER = "M7"
+# The core period of each speed grade in ns. The specification bounds it at 1.0 ns; 0.833 ns is the faster
+# grade's own target.
+GRADE_PERIODS_NS = {"1000": 1.0, "1200": 0.833}
 
 # The flow's reports round their figures.
 SHARE_AGREEMENT = 0.002
@@ -145,6 +149,8 @@ def main():
         description="Checks the final layout against the specification's targets that sign-off does not judge.")
     parser.add_argument("--def", dest="def_file", default="build/flow/final/spinet_fft.def")
     parser.add_argument("--reports", help="prefix of the flow's reports (default: the DEF without .def)")
+    parser.add_argument("--grade", default="1000", choices=sorted(GRADE_PERIODS_NS), help="speed grade in MHz")
+    parser.add_argument("--run", help="the grade's sign-off run folder, whose core period is checked (default: none)")
     args = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
@@ -204,6 +210,21 @@ def main():
     result.check("signal layers", top_layer == TOP_SIGNAL_LAYER,
                  f"sign-off judges signal wires up to {top_layer} ([routing] top_layer in "
                  f"{os.path.relpath(LIMITS, ROOT)}), the specification allows M1 to {TOP_SIGNAL_LAYER}")
+
+    # GRADE PERIOD
+    # The period that sign-off timed, from its report: the core clock's, the first clock of design.json.
+    if args.run:
+        report = os.path.join(args.run, "report.json")
+        try:
+            figures = json.loads(read_file(report, "sign-off report"))["figures"]
+            period = float(figures["period_ns"])
+        except (KeyError, TypeError, ValueError, json.JSONDecodeError) as error:
+            stop(f"{report} gives no period_ns figure ({error!r})")
+        target = GRADE_PERIODS_NS[args.grade]
+        result.check(f"core period of the {args.grade} MHz grade", period <= target + 1e-9,
+                     f"{period * 1000:.1f} ps timed by sign-off in {report}, at most {target * 1000:.0f} ps")
+    else:
+        print(f"note: no sign-off run given, so the core period of the {args.grade} MHz grade is not checked")
 
     print("TARGETS FAIL" if result.failures else "TARGETS PASS")
     sys.exit(1 if result.failures else 0)

@@ -17,7 +17,8 @@ def main():
     parser.add_argument("--run", default="test=workload")
     parser.add_argument("--from-figure", help="FIGURE that opens the window")
     parser.add_argument("--to-figure", help="FIGURE that closes the window")
-    parser.add_argument("--layout", help="folder that holds a copy of build/flow/final, read in its place")
+    parser.add_argument("--grade", default="1000", help="speed grade in MHz, whose file is read in place of the include")
+    parser.add_argument("--layout", help="folder that holds a copy of the grade's flow/final, read in its place")
     parser.add_argument("output")
     args = parser.parse_args()
     if (args.from_figure is None) != (args.to_figure is None):
@@ -31,10 +32,14 @@ def main():
     limits = limits.replace(virus, f'workload = "{args.run}"')
     limits = limits[:limits.index("# THROUGHPUT")]
 
-    include = f'include = "{args.limits}"\n'
-    if include not in config or "[power]\n" not in config:
-        sys.exit(f"workload config: {args.config} lacks its include or its [power] table")
+    # The grade's file (name, layout and views) is written into the configuration in place of the include.
+    grade_file = Path(f"signoff/grade_{args.grade}.toml")
+    include = f'include = ["{args.limits}", "signoff/grade_$grade.toml"]\n'
+    if include not in config or "[power]\n" not in config or not grade_file.is_file():
+        sys.exit(f"workload config: {args.config} lacks its include or its [power] table, or {grade_file} is missing")
     config = config.replace(include, "")
+    grade = grade_file.read_text()
+    config = re.sub(r'^grade = "[0-9]+"$', f'grade = "{args.grade}"', config, count=1, flags=re.MULTILINE)
     start = config.index("[power]\n")
     end = config.find("\n[", start)
     if end < 0:
@@ -53,13 +58,19 @@ def main():
     limits = limits[:macro.end()] + "\n" + power.rstrip() + "\n" + limits[macro.end():]
 
     if args.layout:
-        if "build/flow/final/" not in config:
-            sys.exit(f"workload config: {args.config} reads no layout from build/flow/final")
-        config = config.replace("build/flow/final/", args.layout.rstrip("/") + "/")
+        final = re.search(r'^def = "(\S+/flow/final/)spinet_fft\.def"$', grade, re.MULTILINE)
+        if final is None:
+            sys.exit(f"workload config: {grade_file} reads no layout from a flow/final folder")
+        grade = grade.replace(final.group(1), args.layout.rstrip("/") + "/")
 
+    # Keys of the top table come before the first table.
     lines = config.split("\n")
     top = [line for line in lines if line.startswith("design =")]
     rest = [line for line in lines if not line.startswith("design =")]
+    grade_lines = grade.split("\n")
+    first_table = next(i for i, line in enumerate(grade_lines) if line.startswith("["))
+    top += grade_lines[:first_table]
+    rest += grade_lines[first_table:]
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text("\n".join(top) + "\n" + limits + "\n" + "\n".join(rest))
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Worst setup, hold and crossing paths and the clk_core tree of a sign-off run's final layout, timed by OpenSTA."""
 import argparse
+import os
 import re
 import shlex
 import shutil
@@ -657,7 +658,9 @@ def main():
     parser.add_argument("--threads", type=int, default=1, help="threads of each session")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed to each session")
     parser.add_argument("--reuse", action="store_true", help="read the sessions' reports already in --out")
+    parser.add_argument("--grade", default="1000", help="speed grade in MHz, which the functional constraints read")
     args = parser.parse_args()
+    os.environ["SPINET_GRADE"] = args.grade
     began = time.time()
     run = args.run.resolve()
     out = args.out.resolve()

@@ -1,10 +1,12 @@
-include = "signoff/spinet_fft.limits.toml"
-design = "design.json"
+# SPEED GRADES
+# One configuration for both grades of the block: the core clock at 1000 MHz (the default) or at 1200 MHz, with
+# -D grade=1200. What differs between them (the run's name, the design description with its core period, the
+# build folder and the hand-off views) is in the grade's own file; the functional mode passes the grade to the
+# constraints, which take the core period from it.
+include = ["signoff/spinet_fft.limits.toml", "signoff/grade_$grade.toml"]
 
-[files]
-synth = "build/flow/synth/spinet_fft.synth.v"
-def = "build/flow/final/spinet_fft.def"
-gds = "build/flow/final/spinet_fft.gds"
+[vars]
+grade = "1000"
 
 # SUPPLY
 # Bumps on a 50 um grid from (25, 25) um of the die, VDD where the column and row indices have an even sum and VSS
@@ -61,6 +63,7 @@ model = ["model/fakeram7_2048x39.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/spinet_fft.func.sdc"]
+vars = { SPINET_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -145,26 +148,8 @@ modes = ["shift"]
 from = ["rst_core_n", "rst_fabric_n"]
 reason = "test_mode bypasses the reset synchronizers, so scan controls the resets directly while it shifts"
 
-# HAND-OFF VIEWS
-# The LEF, the timing models and the pin order are committed under views/, and each run holds them to the
-# views that make views has just built from the final layout.
-
-[[rebuilt]]
-committed = "views/spinet_fft.lef"
-built = "build/views/spinet_fft.lef"
-
-[[rebuilt]]
-committed = "views/spinet_fft.slow.lib"
-built = "build/views/spinet_fft.slow.lib"
-
-[[rebuilt]]
-committed = "views/spinet_fft.typical.lib"
-built = "build/views/spinet_fft.typical.lib"
-
-[[rebuilt]]
-committed = "views/spinet_fft.fast.lib"
-built = "build/views/spinet_fft.fast.lib"
-
-[[rebuilt]]
-committed = "views/spinet_fft.pins.txt"
-built = "build/views/spinet_fft.pins.txt"
+# ENERGY
+# The energy of one convolution at the grade's period, with the power of the window above, in nJ.
+[[goal]]
+figure = "conv_energy_nj"
+value = "power_mw * bench_conv_cycles * period_ns / 1000"
