@@ -92,11 +92,17 @@ def group_of(path):
 
 
 # REPORT PARSING
+# At 833 ps the core and fabric periods (833 and 2500 ps) have no common period within the timer's search, and
+# it says so before the first path. Every path between the two clocks is bounded by the constraints'
+# set_max_delay, which takes the place of the period there, so that warning alone is accepted.
+COMMON_PERIOD_WARNING = "Warning 1010: No common period was found between clocks clk_core and clk_fabric."
+
+
 def split_blocks(text, source):
     if "No paths found" in text and "Startpoint:" not in text:
         return []
     blocks = re.split(r"(?m)^(?=Startpoint: )", text)
-    head = blocks[0].strip()
+    head = "\n".join(line for line in blocks[0].strip().splitlines() if line.strip() != COMMON_PERIOD_WARNING)
     if head and not all(line.startswith("Unit pair: ") for line in head.splitlines()):
         raise Failure(f"{source}: text before the first path: {head.splitlines()[0]}")
     return blocks[1:]
