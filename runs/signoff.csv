@@ -11,6 +11,7 @@ spinet_fft,bench_pass_x_ns,69235.5
 spinet_fft,bench_pass_y_ns,77513.2
 spinet_fft,bench_pass_z_ns,85804.1
 spinet_fft,cell_area_um2,8695.88
+spinet_fft,conv_energy_nj,4408.17
 spinet_fft,core_area_um2,80478.8
 spinet_fft,die_area_um2,82983.3
 spinet_fft,excepted_endpoints,520
@@ -23,3 +24,28 @@ spinet_fft,setup_slack_ns,0.029903
 spinet_fft,synth_cells,46375
 spinet_fft,timed_endpoints,50599
 spinet_fft,wire_length_um,421274
+spinet_fft_1200,bench_conv_cycles,74364
+spinet_fft_1200,bench_pass_end_ns,114241
+spinet_fft_1200,bench_pass_fused_ns,76377
+spinet_fft_1200,bench_pass_inv_x_ns,103867
+spinet_fft_1200,bench_pass_inv_y_ns,96960.3
+spinet_fft_1200,bench_pass_inv_z_ns,90054
+spinet_fft_1200,bench_pass_load_ns,52253.9
+spinet_fft_1200,bench_pass_unload_ns,110826
+spinet_fft_1200,bench_pass_x_ns,55669.1
+spinet_fft_1200,bench_pass_y_ns,62564.4
+spinet_fft_1200,bench_pass_z_ns,69470.7
+spinet_fft_1200,cell_area_um2,8947.75
+spinet_fft_1200,conv_energy_nj,4261.87
+spinet_fft_1200,core_area_um2,80478.8
+spinet_fft_1200,die_area_um2,82983.3
+spinet_fft_1200,excepted_endpoints,520
+spinet_fft_1200,exceptions,16
+spinet_fft_1200,hold_slack_ns,0.008811
+spinet_fft_1200,max_delays_ns,1
+spinet_fft_1200,period_ns,0.833
+spinet_fft_1200,power_mw,68.8006
+spinet_fft_1200,setup_slack_ns,0.031035
+spinet_fft_1200,synth_cells,48787
+spinet_fft_1200,timed_endpoints,50599
+spinet_fft_1200,wire_length_um,436054
