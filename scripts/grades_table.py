@@ -27,7 +27,8 @@ def rail(checks, net):
             found = RAIL.match(item.get("text", ""))
             if not found:
                 raise Missing(f"drop/{net} reads '{item.get('text')}'")
-            return f"{float(found.group(3)):.2f} mV ({float(found.group(1)):.2f}%, limit {found.group(2)}%)"
+            # The drop in mV keeps the digits that sign-off prints (three figures), so 11.4 stays 11.4.
+            return f"{found.group(3)} mV ({float(found.group(1)):.2f}%, limit {found.group(2)}%)"
     raise Missing(f"no item drop/{net} in the ir check")
 
 
