@@ -2,7 +2,9 @@ Power virus against the workload, pass by pass
 ==============================================
 
 Release 1.1 counts the SRAMs as the specification does beside sign-off's own
-count, and reruns the closest passes on its layout. The first sections below
+count, and reruns the closest passes on its layout. Release 1.2 runs more
+passes on that layout and six passes and the whole convolution on the
+1200 MHz grade's (The 1200 MHz grade, below). The first sections below
 record the runs of release 1.0, whose figures include the 2.3 mW then added to
 each SRAM.
 
@@ -295,13 +297,168 @@ pass in its own sign-off run:
 
 The order is the same as on the 1.0 layout. The z pass stays the virus's
 highest by both counts, 0.01 mW above the inverse z pass, and the fused pass
-stays 13.0 mW below it by the specification's count. The other five passes
-were not run again on this layout. On the 1.0 layout their standard cells
-drew 0.04 mW (inverse y) to 24.8 mW (grid load) less than the z pass's. The
-new layout's extra 0.44 mW in the z pass is almost all clock tree, which
-every 32-point pass carries alike, so we expect the order to hold, but the
-inverse y pass, 0.04 mW below the z pass on the 1.0 layout, was not checked
-on this one.
+stays 13.0 mW below it by the specification's count.
+
+For release 1.2 the inverse y and inverse x passes, 0.04 and 0.15 mW below
+the z pass on the 1.0 layout, and the whole convolution were run on the same
+layout too, rebuilt from commit 4f3a949 in a fresh clone (its final DEF has
+the checksum of release 1.1's), in two calls into one folder:
+
+.. code-block:: text
+
+   python3 scripts/power_passes.py --grade 1000 --only-pass "whole convolution" --only-pass "inverse y" \
+       --jobs 2 --cores 2 --out build/signoff/passes1000_more
+   python3 scripts/power_passes.py --grade 1000 --only-pass "inverse x" \
+       --jobs 2 --cores 2 --out build/signoff/passes1000_more
+
+.. list-table:: The inverse y and x passes and the whole convolution on the release 1.1 layout (mW)
+   :header-rows: 1
+
+   * - pass
+     - SRAMs accessed
+     - virus, sign-off
+     - workload, sign-off
+     - virus, specification
+     - workload, specification
+   * - inverse y
+     - bank0 to bank7
+     - 59.24
+     - 56.57
+     - 56.21
+     - 53.58
+   * - inverse x
+     - bank0 to bank7
+     - 59.12
+     - 58.13
+     - 56.06
+     - 55.08
+   * - whole convolution (74.33 us)
+     - all ten
+     - 51.59
+     - 49.11
+     - 55.04
+     - 52.57
+
+The inverse y pass is 0.04 mW below the z pass by both counts and the
+inverse x pass 0.16 to 0.19 mW, as on the 1.0 layout, so the z pass is the
+virus's highest of the six passes run on this layout. The grid load, x and
+grid unload passes were not run on it; on the 1.0 layout their standard
+cells drew 1.8 mW (x) to 24.8 mW (grid load) less than the z pass's, and the
+two layouts differ by 0.44 mW in the z pass.
+
+Over the whole convolution the workload draws 49.11 mW by sign-off's count
+and 52.57 mW by the specification's, that is 3,650 nJ and 3,908 nJ a
+convolution of 74.33 us. These are the default grade's energy figures in the
+README.
+
+The 1200 MHz grade
+------------------
+
+The 1200 MHz grade's layout (commit 4f3a949, ``make ... GRADE=1200``, rebuilt
+in a fresh clone; its views are byte for byte those committed) was run in six
+of the nine passes and over the whole convolution, each run and pass in its
+own sign-off run at 833 ps, in two calls into one folder, then tabulated
+together:
+
+.. code-block:: text
+
+   python3 scripts/power_passes.py --grade 1200 --only-pass "inverse y" --only-pass "inverse x" \
+       --jobs 2 --cores 2 --out build/signoff/passes1200_rest
+   python3 scripts/power_passes.py --grade 1200 --only-pass z --only-pass "inverse z" --only-pass y \
+       --only-pass x --only-pass "whole convolution" --jobs 2 --cores 2 --out build/signoff/passes1200_rest
+   python3 scripts/power_passes.py --grade 1200 --tabulate --only-pass x --only-pass y --only-pass z \
+       --only-pass "inverse z" --only-pass "inverse y" --only-pass "inverse x" \
+       --only-pass "whole convolution" --out build/signoff/passes1200_rest
+
+The same passes had been run on the earlier machine with the same figures to
+the last digit shown.
+
+.. list-table:: Power by pass, 1200 MHz grade (mW)
+   :header-rows: 1
+
+   * - pass
+     - length (us)
+     - virus, sign-off (1.52 mW added)
+     - workload, sign-off
+     - virus, specification
+     - workload, specification
+     - virus, standard cells
+     - workload, standard cells
+   * - x
+     - 6.90
+     - 66.54
+     - 65.11
+     - 61.34
+     - 59.94
+     - 36.94
+     - 35.54
+   * - y
+     - 6.91
+     - 68.73
+     - 67.71
+     - 63.51
+     - 62.49
+     - 39.11
+     - 38.09
+   * - z
+     - 6.91
+     - 68.80
+     - 67.99
+     - 63.59
+     - 62.77
+     - 39.19
+     - 38.37
+   * - inverse z
+     - 6.91
+     - 68.71
+     - 57.30
+     - 63.50
+     - 52.19
+     - 39.10
+     - 27.79
+   * - inverse y
+     - 6.91
+     - 68.75
+     - 65.41
+     - 63.53
+     - 60.26
+     - 39.13
+     - 35.86
+   * - inverse x
+     - 6.96
+     - 68.40
+     - 67.21
+     - 63.23
+     - 62.04
+     - 38.83
+     - 37.64
+   * - whole convolution
+     - 61.99
+     - 59.32
+     - 56.24
+     - 60.76
+     - 57.71
+     - 30.76
+     - 27.71
+
+Both runs access bank0 to bank7 in each of the six passes and all ten SRAMs
+over the whole convolution, so the virus leads the workload in each pass by
+its standard cells alone, by either count. The z pass is the virus's highest
+of the six, 0.05 mW above the inverse y pass by both counts, and sign-off's
+power and IR checks on the grade stay on its window.
+
+The grid load, fused and grid unload passes were not run on this grade. On
+the default grade's layouts their standard cells drew 18 to 25 mW less than
+the z pass's, and by the specification's count the fused pass was 13.0 mW
+below the z pass.
+
+Over the whole convolution of 61.99 us the workload draws 56.24 mW by
+sign-off's count and 57.71 mW by the specification's, that is 3,486 nJ and
+3,577 nJ a convolution, against 3,650 nJ and 3,908 nJ in the default grade.
+By sign-off's count the standard cells take about the same energy in both
+grades (1,718 nJ against 1,678 nJ of the workload), and the SRAMs less at
+1200 MHz (1,769 nJ against 1,973 nJ), because sign-off's 1.52 mW on each
+SRAM is a fixed power that the shorter convolution draws for less time.
 
 Not checked
 -----------
