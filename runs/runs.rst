@@ -133,6 +133,23 @@ core.
      - ``signoff_1_1.rst``, ``ir_hotspots.rst``, ``virus_ir.rst``,
        ``worst_paths.rst``
 
+   * - 1200 MHz grade: the same flow with clk_core at 833 ps
+     - whole sign-off, PASS (recorded, and the release run)
+     - +31.0, 0 (833 ps)
+     - +8.8
+     - 0
+     - 0
+     - 8,948, 53.6%
+     - ``speed_grade_1200.rst``, ``signoff_1_2.rst``, ``grades.rst``
+   * - default grade in release 1.2, the layout of release 1.1
+     - whole sign-off, PASS (recorded, and the release run)
+     - +29.9, 0
+     - +9.0
+     - 0
+     - 0
+     - 8,696, 53.2%
+     - ``signoff_1_2.rst``, ``grades.rst``
+
 The first three rows were placed from the RTL before the deeper lane and
 split-scale-merge pipelines, the others from the RTL with them.
 
@@ -140,4 +157,6 @@ split-scale-merge pipelines, the others from the RTL with them.
 the virus's over whole runs, and ``power_passes.rst`` the comparison pass by
 pass that replaced it. ``drc_samples.rst`` records the DRC deck on further
 samples of windows, and ``worst_paths.rst`` the worst paths of the
-release 1.1 layout by group.
+release 1.1 layout by group. ``speed_grade_1200.rst`` follows the 1200 MHz
+grade from placement to sign-off, and ``grades.rst`` sets the two grades side
+by side from their whole sign-off runs.
