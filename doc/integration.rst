@@ -808,6 +808,425 @@ abandons it, and it ends with BIST_DONE clear, BIST_RESULT zero and no
 interrupt. The registers are given in the interface document (*spinet-fft
 interface*, Registers, STATUS).
 
+The 1200 MHz grade
+------------------
+
+The block comes in two speed grades. The default grade, which the rest of
+these notes describe, runs clk_core at 1.0 GHz. The 1200 MHz grade is the
+same RTL through the same flow with clk_core at 833 ps (``make signoff
+GRADE=1200``), and passed its own whole sign-off run (run record *Release
+1.2 sign-off*). A convolution then takes 74,364 cycles, 61.9 us, against
+74,360 cycles and 74.4 us; the four extra cycles are the AHB-Lite status poll
+and START command between two convolutions, which run on the 400 MHz fabric
+clock and its synchronizers and so take more core cycles at the higher core
+clock.
+
+.. image:: layout_1200.png
+   :width: 900
+
+The picture is ``flow/picture.py`` on the 1200 MHz grade's final layout, the
+one that the release run spinet_fft_1200 judged (commit 459c069), drawn as
+``make picture`` draws the default grade's::
+
+    python3 flow/picture.py --def build/1200/flow/final/spinet_fft.def \
+        --netlist build/1200/flow/final/spinet_fft.v doc/layout_1200.png
+
+What the chip sees of the 1200 MHz grade is the same as the default grade's
+in every respect but timing and power: the outline, the pins and their order,
+the layers and keep-outs, the power grid and bumps, the clock and reset
+scheme, the fabric clock (400 MHz), the scan chains and the shift timing
+(100 MHz). Its LEF and pin list are byte for byte the default grade's. Its
+views are committed under ``views/1200/``, with the same names, and every
+whole sign-off run of the grade holds them equal to the ones just built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - view of the 1200 MHz grade
+   * - SS
+     - ``views/1200/spinet_fft.slow.lib``
+   * - TT
+     - ``views/1200/spinet_fft.typical.lib``
+   * - FF
+     - ``views/1200/spinet_fft.fast.lib``
+   * - abstract and pins
+     - ``views/1200/spinet_fft.lef``, ``views/1200/spinet_fft.pins.txt``
+
+A chip built for the 1200 MHz grade must take these models, not those under
+``views/``: the two layouts differ in their cells and clock tree, so every
+arc differs.
+
+.. list-table:: Mean clock arrival at the block's registers, 1200 MHz grade, from the clock pin (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - 422
+     - 324
+     - 270
+   * - clk_fabric
+     - 106
+     - 80
+     - 66
+
+These means come from sign-off's clock check in the release whole run of
+the grade. No port register is clocked more than 8.7 ps from its clock's mean
+there.
+
+The crossing paths between clk_core and clk_fabric keep their bound of 1 ns
+in both grades, which is 1.2 core periods at 833 ps. The comment above that
+bound in the functional constraints still calls it one core period, which
+holds for the default grade only. The bound still suffices: a command's data,
+and the read data that answers it, are held until the receiving side has seen
+the request or the acknowledge through two synchronizer flops, at least two
+periods of the receiving clock after the launch (1.67 ns at the core, 5 ns at
+the fabric), and a status level enters a two-flop synchronizer, whose first
+flop may go metastable whatever the bound (the specification, Crossings). The comment will be
+corrected in the next release that changes the constraints.
+
+The tables below are ``scripts/liberty_arcs.py`` on the grade's three models,
+as printed::
+
+    python3 scripts/liberty_arcs.py views/1200/spinet_fft.slow.lib views/1200/spinet_fft.typical.lib views/1200/spinet_fft.fast.lib
+
+.. list-table:: Worst arcs of spinet_fft_slow at 20 ps transitions and 2 fF
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - pins with arcs
+     - setup (ps)
+     - hold (ps)
+     - clock to output, late (ps)
+     - clock to output, early (ps)
+   * - gin_* inputs
+     - clk_core
+     - 129 of 129
+     - -144.7 (gin_data[33])
+     - 308.0 (gin_valid)
+     -
+     -
+   * - gin_* outputs
+     - clk_core
+     - 1 of 1
+     -
+     -
+     - 612.1 (gin_ready)
+     - 585.2 (gin_ready)
+   * - gout_* inputs
+     - clk_core
+     - 1 of 1
+     - -102.4 (gout_ready)
+     - 330.4 (gout_ready)
+     -
+     -
+   * - gout_* outputs
+     - clk_core
+     - 129 of 129
+     -
+     -
+     - 662.5 (gout_data[4])
+     - 542.6 (gout_data[64])
+   * - ahb_* inputs
+     - clk_fabric
+     - 51 of 52
+     - 518.6 (ahb_haddr[3])
+     - 47.5 (ahb_hwdata[2])
+     -
+     -
+   * - ahb_* outputs
+     - clk_fabric
+     - 35 of 35
+     -
+     -
+     - 381.5 (ahb_hrdata[4])
+     - 236.6 (ahb_hrdata[31])
+   * - scan and test pins
+     - clk_core
+     - 32 of 36
+     - -148.2 (scan_in[14])
+     - 294.6 (scan_in[1])
+     - 625.0 (scan_out[1])
+     - 516.6 (scan_out[14])
+   * - scan and test pins
+     - clk_fabric
+     - 2 of 36
+     - 45.7 (scan_in[16])
+     - 22.1 (scan_in[16])
+     - 423.5 (scan_out[16])
+     - 390.4 (scan_out[16])
+   * - resets
+     - clk_core
+     - 1 of 2
+     - -355.3 (rst_core_n)
+     -
+     -
+     -
+   * - resets
+     - clk_fabric
+     - 1 of 2
+     - 97.2 (rst_fabric_n)
+     -
+     -
+     -
+
+.. list-table:: Clock pins of spinet_fft_slow
+   :header-rows: 1
+
+   * - clock
+     - minimum period (ps)
+     - tree, earliest (ps)
+     - tree, latest (ps)
+   * - clk_core
+     - 806.0
+     - 339.9
+     - 456.0
+   * - clk_fabric
+     - 988.0
+     - 96.6
+     - 104.0
+
+.. list-table:: Worst arcs of spinet_fft_typical at 20 ps transitions and 2 fF
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - pins with arcs
+     - setup (ps)
+     - hold (ps)
+     - clock to output, late (ps)
+     - clock to output, early (ps)
+   * - gin_* inputs
+     - clk_core
+     - 129 of 129
+     - -136.8 (gin_valid)
+     - 247.4 (gin_data[124])
+     -
+     -
+   * - gin_* outputs
+     - clk_core
+     - 1 of 1
+     -
+     -
+     - 457.2 (gin_ready)
+     - 439.1 (gin_ready)
+   * - gout_* inputs
+     - clk_core
+     - 1 of 1
+     - -92.0 (gout_ready)
+     - 256.4 (gout_ready)
+     -
+     -
+   * - gout_* outputs
+     - clk_core
+     - 129 of 129
+     -
+     -
+     - 489.1 (gout_data[1])
+     - 405.4 (gout_data[64])
+   * - ahb_* inputs
+     - clk_fabric
+     - 51 of 52
+     - 347.9 (ahb_haddr[3])
+     - 40.5 (ahb_hwdata[25])
+     -
+     -
+   * - ahb_* outputs
+     - clk_fabric
+     - 35 of 35
+     -
+     -
+     - 260.8 (ahb_hrdata[4])
+     - 168.6 (ahb_hrdata[31])
+   * - scan and test pins
+     - clk_core
+     - 32 of 36
+     - -140.0 (scan_in[14])
+     - 239.6 (scan_in[1])
+     - 464.4 (scan_out[1])
+     - 392.8 (scan_out[13])
+   * - scan and test pins
+     - clk_fabric
+     - 2 of 36
+     - 21.8 (scan_in[16])
+     - 24.1 (scan_in[16])
+     - 287.6 (scan_out[16])
+     - 269.6 (scan_out[16])
+   * - resets
+     - clk_core
+     - 1 of 2
+     - -273.8 (rst_core_n)
+     -
+     -
+     -
+   * - resets
+     - clk_fabric
+     - 1 of 2
+     - 58.1 (rst_fabric_n)
+     -
+     -
+     -
+
+.. list-table:: Clock pins of spinet_fft_typical
+   :header-rows: 1
+
+   * - clock
+     - minimum period (ps)
+     - tree, earliest (ps)
+     - tree, latest (ps)
+   * - clk_core
+     - 583.2
+     - 260.4
+     - 353.4
+   * - clk_fabric
+     - 686.8
+     - 75.0
+     - 81.4
+
+.. list-table:: Worst arcs of spinet_fft_fast at 20 ps transitions and 2 fF
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - pins with arcs
+     - setup (ps)
+     - hold (ps)
+     - clock to output, late (ps)
+     - clock to output, early (ps)
+   * - gin_* inputs
+     - clk_core
+     - 129 of 129
+     - -123.3 (gin_valid)
+     - 213.4 (gin_data[124])
+     -
+     -
+   * - gin_* outputs
+     - clk_core
+     - 1 of 1
+     -
+     -
+     - 369.4 (gin_ready)
+     - 355.2 (gin_ready)
+   * - gout_* inputs
+     - clk_core
+     - 1 of 1
+     - -79.5 (gout_ready)
+     - 215.8 (gout_ready)
+     -
+     -
+   * - gout_* outputs
+     - clk_core
+     - 129 of 129
+     -
+     -
+     - 394.9 (gout_data[1])
+     - 327.4 (gout_data[64])
+   * - ahb_* inputs
+     - clk_fabric
+     - 51 of 52
+     - 257.5 (ahb_haddr[4])
+     - 36.9 (ahb_hwdata[23])
+     -
+     -
+   * - ahb_* outputs
+     - clk_fabric
+     - 35 of 35
+     -
+     -
+     - 192.0 (ahb_hrdata[4])
+     - 129.5 (ahb_hrdata[31])
+   * - scan and test pins
+     - clk_core
+     - 32 of 36
+     - -132.7 (scan_in[14])
+     - 211.3 (scan_in[1])
+     - 372.4 (scan_out[1])
+     - 320.7 (scan_out[13])
+   * - scan and test pins
+     - clk_fabric
+     - 2 of 36
+     - 7.1 (scan_in[16])
+     - 26.7 (scan_in[16])
+     - 211.7 (scan_out[16])
+     - 199.9 (scan_out[16])
+   * - resets
+     - clk_core
+     - 1 of 2
+     - -227.2 (rst_core_n)
+     -
+     -
+     -
+   * - resets
+     - clk_fabric
+     - 1 of 2
+     - 39.0 (rst_fabric_n)
+     -
+     -
+     -
+
+.. list-table:: Clock pins of spinet_fft_fast
+   :header-rows: 1
+
+   * - clock
+     - minimum period (ps)
+     - tree, earliest (ps)
+     - tree, latest (ps)
+   * - clk_core
+     - 465.3
+     - 214.1
+     - 295.4
+   * - clk_fabric
+     - 518.8
+     - 62.4
+     - 68.5
+
+With the means above, at SS the block takes at most 320 ps of a core cycle
+for an input (gout_ready, -102.4 ps of setup arc) and 240 ps for an output
+(gout_data, 662.5 ps late clock to output), where a 400 ps budget leaves it
+833 ps less 400 ps and 30 ps of uncertainty, 403 ps. On the fabric clock it
+takes 625 ps for an input (ahb_haddr) and 275 ps for an output (ahb_hrdata)
+of the 1,250 ps left. At FF every input holds with about 29 ps or more to
+spare against the budgets' minimum external delay of 0 (ahb_* inputs; 54 ps
+on the grid ports). The model's minimum period of clk_core at SS is 806 ps.
+
+The chip must plan for this power and drop at 1200 MHz (run record *Release
+1.2 sign-off*; pass by pass in the run record *Power virus against the
+workload, pass by pass*):
+
+.. list-table:: Power and drop of the 1200 MHz grade
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - virus, z pass, sign-off's count (1.52 mW added to each SRAM)
+     - 68.80 mW, of which 39.19 mW in the standard cells (6.63 mW in the
+       clock tree) and 29.61 mW in the SRAMs
+   * - virus, z pass, the specification's count (3 mW a busy SRAM, 0.2 mW
+       an idle one)
+     - 63.59 mW
+   * - workload, z pass, sign-off's and the specification's count
+     - 67.99 mW and 62.77 mW
+   * - workload over a whole convolution (61.99 us), both counts
+     - 56.24 mW and 57.71 mW, that is 3,486 nJ and 3,577 nJ a convolution
+   * - worst static drop in the virus's z pass, VDD
+     - 11.42 mV (1.63% of 0.7 V), at (263.9, 2.4) um in the south pin strip
+   * - worst static drop in the virus's z pass, VSS
+     - 11.14 mV (1.59%), at (23.5, 15.1) um, a clock leaf in the
+       south-west corner
+   * - left to the chip at the block's bumps, at the virus's power
+     - 0.77% (5.4 mV) on VDD, 0.81% (5.7 mV) on VSS
+
+The drop is fed and counted as for the default grade (Power above). On VSS
+the grade's worst point is at a clock leaf, 0.30 mV above the worst logic
+pin, where the default grade's worst pins on both rails
+are logic cells; the last clock stages stay below the logic at the worst VDD
+pin in both grades (run record *The 1200 MHz speed grade*, Drop at the
+grade's power).
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -826,10 +1245,14 @@ Estimates and what was not checked
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device.
 * The DRC deck ran on a sample of 170 of the die's 850 windows, as sign-off
-  draws them on every run. In the final run's sample 135,230 markers fell in
-  15 rules that the kit's stock blocks break as well, most of them in the via
-  rules of V4 to V7, and were not judged. Two further samples drawn with other seeds on the same layout found no violation either, and the three samples together covered 294 of the 850 windows (run record *DRC on further samples of windows*). The chip's DRC will meet
-  these markers inside the block.
+  draws them on every run. In the default grade's recorded run 148,497
+  markers fell in 15 rules that the kit's stock blocks break as well, most of
+  them in the via rules of V4 to V7, and were not judged (146,294 in the
+  1200 MHz grade's run). On the default grade's layout five further samples
+  drawn with other seeds found no violation either, and the six samples
+  together covered 380 of the 850 windows (run record *DRC on further samples
+  of windows*); the 1200 MHz grade's layout was checked on the default sample
+  alone. The chip's DRC will meet these markers inside the block.
 * The kit has no antenna rules, so antennas were not checked.
 * Power activity comes from a simulation without cell delays, so glitch power
   is left out.
@@ -883,10 +1306,14 @@ missing, and a stage reruns only when the content of its inputs changes.
      - ``build/signoff/spinet_fft/report.json``
    * - workload power
      - ``make workload-power``
-     - ``build/signoff/workload/``
+     - ``build/signoff/spinet_fft_workload/``
    * - arc tables
      - ``python3 scripts/liberty_arcs.py`` on the timing models
      - standard output
+   * - any of the above for the 1200 MHz grade
+     - the same command with ``GRADE=1200``
+     - ``views/1200/``, ``build/1200/views/``, ``build/1200/flow/``,
+       ``build/signoff/spinet_fft_1200/``
 
 ``make views`` writes each corner in a session of its own and takes about a
 minute and a half on a built layout. ``make signoff`` builds the layout from

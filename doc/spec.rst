@@ -4,7 +4,9 @@ spinet-fft specification
 spinet-fft convolves a real 32x32x32 charge grid with a real influence
 function by a three-dimensional FFT and returns the real potential grid. It is
 the long-range electrostatics engine of the molecular-dynamics accelerator and
-is built as one flat ASAP7 block, ``spinet_fft``, clocked at 1.0 GHz. The grid
+is built as one flat ASAP7 block, ``spinet_fft``, clocked at 1.0 GHz, and in a
+second speed grade at 1.2 GHz (833 ps), the same design with the same
+schedule in cycles (*spinet-fft integration notes*, The 1200 MHz grade). The grid
 arrives from the charge-spreading unit on the grid-in port and the potential
 leaves to the same neighbour on the grid-out port. Software programs the
 engine over an AHB-Lite slave on the fabric clock.
