@@ -1,0 +1,59 @@
+# ECO REVISION OF THE 1000 MHz GRADE
+name = "spinet_fft_sat_passes"
+
+# The patched copy's design description, with the grade's core period.
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/spinet_fft.synth.v"
+def = "build/eco/final/spinet_fft.def"
+gds = "build/eco/final/spinet_fft.gds"
+
+# HAND-OFF VIEWS
+# The revision's AHB-Lite input arcs differ from the frozen revision's, so its views are committed apart, under
+# views/sat_passes/.
+
+[[rebuilt]]
+committed = "views/sat_passes/spinet_fft.lef"
+built = "build/eco/views/spinet_fft.lef"
+
+[[rebuilt]]
+committed = "views/sat_passes/spinet_fft.slow.lib"
+built = "build/eco/views/spinet_fft.slow.lib"
+
+[[rebuilt]]
+committed = "views/sat_passes/spinet_fft.typical.lib"
+built = "build/eco/views/spinet_fft.typical.lib"
+
+[[rebuilt]]
+committed = "views/sat_passes/spinet_fft.fast.lib"
+built = "build/eco/views/spinet_fft.fast.lib"
+
+[[rebuilt]]
+committed = "views/sat_passes/spinet_fft.pins.txt"
+built = "build/eco/views/spinet_fft.pins.txt"
+
+# FROZEN LAYOUT
+# The revision starts from the grade's frozen final layout, whose pins, outline, placement and clock tree it keeps.
+[frozen]
+start = "build/flow/final/spinet_fft.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ECO SIZE
+# Estimated from the patched netlist before the first layout run of the ECO; the derivation is in
+# eco/sat_passes/README.rst. Every unchanged cell stays where it is.
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 2400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400

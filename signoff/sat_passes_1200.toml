@@ -1,0 +1,65 @@
+# ECO REVISION OF THE 1200 MHz GRADE
+name = "spinet_fft_1200_sat_passes"
+
+# The patched copy's design description, with the grade's core period.
+design = "build/1200/eco/design.json"
+
+[files]
+synth = "build/1200/eco/synth/spinet_fft.synth.v"
+def = "build/1200/eco/final/spinet_fft.def"
+gds = "build/1200/eco/final/spinet_fft.gds"
+
+# HAND-OFF VIEWS
+# The revision's AHB-Lite input arcs differ from the frozen revision's, so its views are committed apart, under
+# views/sat_passes/1200/.
+
+[[rebuilt]]
+committed = "views/sat_passes/1200/spinet_fft.lef"
+built = "build/1200/eco/views/spinet_fft.lef"
+
+[[rebuilt]]
+committed = "views/sat_passes/1200/spinet_fft.slow.lib"
+built = "build/1200/eco/views/spinet_fft.slow.lib"
+
+[[rebuilt]]
+committed = "views/sat_passes/1200/spinet_fft.typical.lib"
+built = "build/1200/eco/views/spinet_fft.typical.lib"
+
+[[rebuilt]]
+committed = "views/sat_passes/1200/spinet_fft.fast.lib"
+built = "build/1200/eco/views/spinet_fft.fast.lib"
+
+[[rebuilt]]
+committed = "views/sat_passes/1200/spinet_fft.pins.txt"
+built = "build/1200/eco/views/spinet_fft.pins.txt"
+
+# PERIOD
+# The specification bounds the core period at 1.0 ns; this grade's own target is 833 ps.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+# FROZEN LAYOUT
+# The revision starts from the grade's frozen final layout, whose pins, outline, placement and clock tree it keeps.
+[frozen]
+start = "build/1200/flow/final/spinet_fft.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ECO SIZE
+# Estimated from the patched netlist before the first layout run of the ECO; the derivation is in
+# eco/sat_passes/README.rst. Every unchanged cell stays where it is.
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 2400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
