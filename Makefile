@@ -40,7 +40,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan place cts route eco gds views views-commit picture signoff signoff-timing early equiv check-floorplan check \
+.PHONY: all synth floorplan scan place cts route finish gds views views-commit picture signoff signoff-frozen signoff-timing early equiv check-floorplan check \
 	pin-order model vectors vectors-check bench function own-checks workload-power test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -119,7 +119,7 @@ $(FLOW)/6_route.odb: $(FLOW)/route.sum
 FINAL := $(FLOW)/final/spinet_fft
 INPUTS_eco = $(FLOW)/6_route.odb $(FUNC_SDC) flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) $(TOOL_INPUTS)
 $(FLOW)/eco.sum: $(FLOW)/6_route.odb
-eco: $(FINAL).def
+finish: $(FINAL).def
 $(FINAL).def: $(FLOW)/eco.sum
 	$(call timed,$(call layout,flow/eco.tcl,$(FLOW)/6_route,$(FLOW)/7_eco),eco)
 	@mkdir -p $(@D)
@@ -176,11 +176,15 @@ ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --out $(GRADE_DIR)/pictures
 
 # SIGN-OFF
-# The whole run, from the layout that the stages above leave. Run alone, it takes about 50 minutes.
-# SIGNOFF_FLAGS passes --record or --release.
-signoff: $(FINAL).gds $(NETLIST) $(VIEWS)/spinet_fft.fast.lib $(DESIGN)
-	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+# Both revisions of the grade: the frozen layout that the stages above leave, then its ECO revision, each signed off
+# in a whole run of about 50 minutes, and the project's checks on both layouts. The two runs can go side by side
+# with make -j 2 where memory allows. SIGNOFF_FLAGS passes --record or --release to both.
+signoff: signoff-frozen eco-signoff
 	$(MAKE) own-checks
+	$(MAKE) eco-own-checks
+
+signoff-frozen: $(FINAL).gds $(NETLIST) $(VIEWS)/spinet_fft.fast.lib $(DESIGN)
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The project's checks on the final layout: a shift through every scan chain, the four-state power-up, and
 # the targets that sign-off does not judge.
@@ -238,11 +242,14 @@ function: $(DESIGN)
 
 test: model vectors-check function
 
-# The faster grade's constraints and placement are checked too, in its own build folder.
-check: test check-floorplan equiv early
+# The faster grade's constraints and placement are checked too, in its own build folder, and the ECO revision's
+# function checks run on its patched copy.
+check: test check-floorplan equiv early eco-function
 	$(MAKE) GRADE=1200 check-floorplan early
 
 clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+include eco/sat_passes/eco.mk

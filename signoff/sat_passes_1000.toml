@@ -33,12 +33,6 @@ built = "build/eco/views/spinet_fft.fast.lib"
 committed = "views/sat_passes/spinet_fft.pins.txt"
 built = "build/eco/views/spinet_fft.pins.txt"
 
-# FROZEN LAYOUT
-# The revision starts from the grade's frozen final layout, whose pins, outline, placement and clock tree it keeps.
-[frozen]
-start = "build/flow/final/spinet_fft.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-
 # ECO SIZE
 # Estimated from the patched netlist before the first layout run of the ECO; the derivation is in
 # eco/sat_passes/README.rst. Every unchanged cell stays where it is.

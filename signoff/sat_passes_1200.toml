@@ -39,12 +39,6 @@ built = "build/1200/eco/views/spinet_fft.pins.txt"
 figure = "period_ns"
 max = 0.833
 
-# FROZEN LAYOUT
-# The revision starts from the grade's frozen final layout, whose pins, outline, placement and clock tree it keeps.
-[frozen]
-start = "build/1200/flow/final/spinet_fft.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-
 # ECO SIZE
 # Estimated from the patched netlist before the first layout run of the ECO; the derivation is in
 # eco/sat_passes/README.rst. Every unchanged cell stays where it is.

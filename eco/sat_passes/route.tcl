@@ -1,0 +1,45 @@
+source flow/config.tcl
+source flow/common.tcl
+source eco/sat_passes/settings.tcl
+set_thread_count $flow_threads
+
+read_corner_libraries
+read_db $::env(FLOW_IN).odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+set block [ord::get_db_block]
+set prefix $::env(FLOW_OUT)
+
+# CHANGED NETS
+# The nets whose pins the netlist stage changed lose their wires, so that the router takes each one anew. The
+# new nets have none yet.
+set handle [open $::env(ECO_NETS)]
+set changed [split [string trim [read $handle]] \n]
+close $handle
+global_route -start_incremental
+set cleared 0
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "route: changed net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+global_route -end_incremental
+puts "Route: wires of $cleared changed nets removed"
+
+# DETAILED ROUTE
+detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set antennas [check_antennas -report_file ${prefix}_antenna.rpt]
+puts "Antennas: $antennas violations"
+
+write_db $prefix.odb
