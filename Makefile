@@ -176,10 +176,11 @@ ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --out $(GRADE_DIR)/pictures
 
 # SIGN-OFF
-# Both revisions of the grade: the frozen layout that the stages above leave, then its ECO revision, each signed off
-# in a whole run of about 50 minutes, and the project's checks on both layouts. The two runs can go side by side
-# with make -j 2 where memory allows. SIGNOFF_FLAGS passes --record or --release to both.
-signoff: signoff-frozen eco-signoff
+# Both revisions of the grade: the frozen layout that the stages above leave and its ECO revision, each signed off
+# in a whole run of about an hour, and the project's checks on both layouts. The ECO revision, which the chip
+# takes, is signed off first, and the two runs can go side by side with make -j 2 where the cores allow.
+# SIGNOFF_FLAGS passes --record or --release, and -j, to both.
+signoff: eco-signoff signoff-frozen
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
 
@@ -242,9 +243,10 @@ function: $(DESIGN)
 
 test: model vectors-check function
 
-# The faster grade's constraints and placement are checked too, in its own build folder, and the ECO revision's
-# function checks run on its patched copy.
-check: test check-floorplan equiv early eco-function
+# The faster grade's constraints and placement are checked too, in its own build folder. The function checks of the
+# RTL and of the ECO revision's patched copy run side by side.
+check: model vectors-check check-floorplan equiv early
+	$(MAKE) -j 2 function eco-function
 	$(MAKE) GRADE=1200 check-floorplan early
 
 clean-flow:
