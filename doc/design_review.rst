@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults with a failing case. A second review of the
-plan, by reading alone, added the cases S1 to S5. Each row gives the fix that
-the specification now carries and the test or run that covers it. A run named
-``+test=NAME`` is a run of the top-level testbench.
+plan, by reading alone, added the cases S1 to S5. The cases E1 to E9 were
+found against the plan of the SAT_PASSES ECO of release 1.3, before its
+layout runs. Each row gives the fix that the specification now carries and
+the test or run that covers it. A run named ``+test=NAME`` is a run of the
+top-level testbench, and for E1 to E9 a run of the ECO's patched bench
+(``eco/sat_passes/bench.patch``).
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +182,105 @@ the specification now carries and the test or run that covers it. A run named
      - A write to INFL_ADDR starts a load and clears the bit. Only 2,601
        accepted writes in order set it. A core reset clears it.
      - ``+test=table`` and ``+test=core_reset``.
+   * - E1
+     - Unload clamps land in bit 6. pass_index stays at 6 through the unload,
+       so a bit indexed by it sets bit 6 for the unpacker's clamps and never
+       sets bit 7. The sat case reads 0x7F instead of 0xFF, and a clamp in the
+       unpacker alone reads 0x40.
+     - serious
+     - Bit 7 from the unpacker's flag alone. Bits 0 to 6 from the lanes' and
+       split-scale-merge units' flags, qualified by lanes_live and ssms_live
+       and indexed by pass_index.
+     - ``+test=sat_passes``: case sat_unload, whose only clamp is in the
+       unpacker, expecting 0x80, and case sat, expecting 0xFF.
+   * - E2
+     - The nearest clock leaf can be a gated clock. Lane 0's gated clock has
+       leaves beside u_seq. A sticky bit on it misses its clear at START,
+       because the lane clock is off in IDLE, and a bit 3 or bit 7 flop on it
+       never sets. A synchronizer flop could land on a clk_core leaf.
+     - serious
+     - Each new flop is clocked by its clock source, traced through buffers
+       and inverters and never through a clock gate. The u_seq bits go on
+       ungated clk_core leaves and the synchronizers on clk_fabric leaves, each
+       leaf within 24 sinks.
+     - The equivalence and crossings checks of the ECO configuration on
+       both grades. ``+test=sat_passes``: every single-pass case follows one
+       that clamps in another pass, expecting the earlier bit cleared after
+       START.
+   * - E3
+     - The [frozen] check and the goals fail as planned. Decoding 0x028
+       changes the cones of all 32 read data flops, hreadyout and hresp, so
+       cells of the start layout are removed, which the placement item fails
+       unless they are listed. Hold repair and the router's disturbance exceed
+       goals set from the patch netlist alone.
+     - serious
+     - An additive patch. The removed start cells listed under ``except``
+       with a reason, and a cells_removed goal. Goals estimated with hold
+       cells, buffers and disturbed nets, with the reasoning written down, and
+       never moved to fit a result.
+     - The ECO configuration's frozen check and goals on each grade.
+   * - E4
+     - The views cannot serve both revisions. The ECO changes the AHB-Lite
+       input arcs, so its Liberty differs from that under ``views/`` and
+       ``views/1200/``, and committing it there fails the frozen revision's
+       rebuilt check. An ECO configuration with only the locked limits has no
+       rebuilt entries and no 833 ps goal.
+     - serious
+     - An ECO configuration for each grade with its own build folder,
+       committed views, rebuilt entries and the grade's period goal. The
+       project overview and the integration notes say which views the chip
+       takes.
+     - The rebuilt check of both revisions of both grades in one
+       ``make signoff``.
+   * - E5
+     - A pass-index delay sized to the word latency (26 to 93 cycles) counts
+       the first clamps of the fused pass in bit 2.
+     - minor
+     - pass_index without delay, or any delay under 8 cycles.
+     - ``+test=sat_passes``: case sat_fused_first (a clamp in fused item 0)
+       expecting bit 3 alone, and cases sat_x to sat_inv_x (a clamp in the
+       pass's last line) expecting that pass's bit alone.
+   * - E6
+     - Bit 7 can be set two core cycles before the core's busy level falls,
+       not 4,096 cycles before (st_saturated one cycle before), and the
+       crossing bound of 1 ns exceeds the 833 ps period. A read after BUSY
+       falls sees the final bit only because the fabric holds BUSY one more
+       fabric cycle.
+     - minor
+     - The crossing's written reason and the specification state the real
+       margin. Bit 7's path no longer than st_saturated's.
+     - ``+test=sat_passes``, last part at 0.833 ns: case sat_unload (a clamp
+       only in the last grid-out beat) with STATUS and SAT_PASSES read back to
+       back as BUSY falls. The whole run at 0.833 ns in the 1200 MHz
+       grade's sign-off.
+   * - E7
+     - The interface says that every STATUS bit reads 0 after a fabric reset
+       except BUSY, BIST_BUSY and CORE_IN_RESET, but the RTL keeps SATURATED,
+       and the released testbench masks it.
+     - minor
+     - The interface of release 1.3 names SATURATED and SAT_PASSES as core
+       levels that a fabric reset does not clear, for every release.
+     - ``+test=sat_passes``: a fabric reset after the sat case, reading
+       SAT_PASSES (0xFF) and STATUS (SATURATED alone) after the reset
+       window.
+   * - E8
+     - The scan chains change in ways the chip sees: chain lengths and the
+       chain file, and an odd count on a chain flips its scan_out driver,
+       which removes a start cell. The fabric chain could end on a
+       synchronizer's first stage.
+     - minor
+     - Each chain that takes new flops takes an even number of them, and the
+       fabric chain does not end on a first stage. The chain table and the
+       chain file are issued again.
+     - ``scripts/scan_flush.py`` through every chain of the ECO layout of
+       both grades, with the reissued chain file (``make eco-own-checks``).
+   * - E9
+     - A write to 0x028. Without index 10 in the read-only check, it passes
+       the address check and falls into the default arm of the zero-wait
+       write, which writes SHIFT_INV.
+     - not graded
+     - Index 10 in the read-only check. The write gets ERROR and changes
+       nothing.
+     - ``+test=sat_passes`` and ``+test=ahb`` of the patched bench: writes
+       to 0x028 expecting ERROR, with SHIFT_INV and SHIFT_FWD read back
+       unchanged.

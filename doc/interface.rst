@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.2 GHz in the 1200 MHz grade)
    * - rst_core_n
      - in
      - 1
@@ -189,11 +189,24 @@ gets the ERROR response and changes nothing.
      - RW
      -
      - [31:16] G(kx, ky', kz'), [15:0] G(16 - kx, ky', kz')
+   * - 0x028
+     - SAT_PASSES
+     - RO
+     - 0
+     - bits [7:0]: a clamp in each pass of the last convolution (see
+       SAT_PASSES below), from release 1.3
 
 A write to a read-only register gets ERROR. Bits above a register's fields
 read 0 and ignore writes, and CTRL bits above bit 2 do not count as commands.
-After a fabric reset every STATUS bit reads 0 except BUSY, BIST_BUSY and
-CORE_IN_RESET, which follow the core.
+SAT_PASSES is present from release 1.3, the ECO revision. In earlier releases
+0x028 lies outside the table and gets ERROR for reads and writes.
+
+After a fabric reset every STATUS bit reads 0 except BUSY, BIST_BUSY,
+CORE_IN_RESET and SATURATED, which follow the core, and SAT_PASSES keeps its
+value. SATURATED and SAT_PASSES are core levels, which a fabric reset does not
+clear. This holds for every release. The interface of releases 1.0 to 1.2
+left SATURATED out of the bits that follow the core, but the RTL of those
+releases keeps it through a fabric reset as well.
 
 STATUS
 ~~~~~~
@@ -211,13 +224,16 @@ STATUS
   INFL_ADDR, and none of the events below has happened since.
 * SATURATED is the saturation sticky bit of the last convolution
   (*spinet-fft specification*, section Saturation). It is cleared when a
-  convolution starts.
+  convolution starts, and reads 0 from the completion of an accepted START
+  until the core is seen busy, because the core's clear takes that long to
+  cross. From release 1.3, SATURATED after a convolution equals the OR of the
+  bits of SAT_PASSES.
 * CORE_IN_RESET is the core's reset state as the fabric sees it.
 * BUSY, BIST_BUSY and SATURATED are core levels, and a core reset clears
-  them. A BIST abandoned by a core reset ends with BIST_DONE clear,
-  BIST_RESULT zero and no interrupt. The outcome of a BIST that completed
-  before a core reset stays readable, because the fabric holds BIST_DONE and
-  BIST_RESULT.
+  them. A fabric reset does not clear SATURATED. A BIST abandoned by a core
+  reset ends with BIST_DONE clear, BIST_RESULT zero and no interrupt. The
+  outcome of a BIST that completed before a core reset stays readable,
+  because the fabric holds BIST_DONE and BIST_RESULT.
 * RESTART_REQUIRED is set when the fabric sees the core enter reset while the
   fabric itself is out of reset. It is cleared by CTRL.STREAM_RESTART and by a
   fabric reset. A fabric reset starts with the core assumed in reset, so a
@@ -226,6 +242,65 @@ STATUS
 TABLE_LOADED is cleared by a write to INFL_ADDR, an accepted BIST_START, a
 core reset and a fabric reset. After any of these the table must be loaded
 again before a start.
+
+SAT_PASSES
+~~~~~~~~~~
+
+SAT_PASSES is present from release 1.3. Bit p is set when a clamp happens in
+pass p of the last convolution. A clamp belongs to the pass whose result word
+it clamps, and the unpacker's clamp of a grid-out sample belongs to the
+unload. Bit p is therefore 1 exactly when the model counts one or more clamps
+in that pass (*spinet-fft specification*, section Saturation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - pass
+     - clamps counted
+   * - 0
+     - x
+     - lane butterflies and rotations
+   * - 1
+     - y
+     - lane butterflies and rotations
+   * - 2
+     - z
+     - lane butterflies and rotations
+   * - 3
+     - fused split-scale-merge
+     - split, scale and merge
+   * - 4
+     - inverse z
+     - lane butterflies and rotations
+   * - 5
+     - inverse y
+     - lane butterflies and rotations
+   * - 6
+     - inverse x
+     - lane butterflies and rotations
+   * - 7
+     - unload
+     - rounding to 16-bit samples
+
+* The register clears when a convolution starts, where SATURATED clears, and
+  is masked as SATURATED is. It reads 0 from the completion of an accepted
+  START until the core is seen busy.
+* While BUSY is 1, the bit of a finished pass is final and the bit of the
+  running pass may read either value. Bits of passes not yet started read 0.
+* Once a STATUS read has shown BUSY at 0 after a convolution, every later
+  read of SAT_PASSES gives its final value, and SATURATED equals the OR of its
+  bits. This also holds for a read made when CONV_DONE is seen.
+* A core reset clears it. A fabric reset does not, as for SATURATED.
+* A write gets ERROR with no wait state and changes nothing. SHIFT_INV in
+  particular keeps its value.
+
+The bits are core levels and cross to clk_fabric by two-flop synchronizers,
+as SATURATED does. Bits 0 to 6 are stable for the whole unload before BUSY
+falls. Bit 7 can be set in the last cycles of the unload, shortly before the
+core's busy level falls, and the rule above holds because the fabric holds
+BUSY for one fabric cycle beyond its synchronizer output. The margin is
+derived in *spinet-fft specification*, section Crossings.
 
 Commands
 ~~~~~~~~
@@ -328,7 +403,10 @@ rising edge after it. We call the cycles in between the domain's reset window.
    * - fabric reset during a convolution
      - The convolution finishes on its copied shifts. The registers read their
        reset values, except that BUSY stays 1 until the convolution ends and
-       CONV_DONE is then set.
+       CONV_DONE is then set, and that SATURATED and SAT_PASSES follow the
+       core's levels.
+   * - fabric reset after a convolution
+     - SATURATED and SAT_PASSES keep the last convolution's values.
    * - fabric reset during a command's wait states
      - The command is dropped before the core acts on it, or completed with
        the data that was held before the reset. The core does not act on a

@@ -6,7 +6,7 @@ function by a three-dimensional FFT and returns the real potential grid. It is
 the long-range electrostatics engine of the molecular-dynamics accelerator and
 is built as one flat ASAP7 block, ``spinet_fft``, clocked at 1.0 GHz, and in a
 second speed grade at 1.2 GHz (833 ps), the same design with the same
-schedule in cycles (*spinet-fft integration notes*, The 1200 MHz grade). The grid
+schedule in cycles (*spinet-fft integration notes*, Speed grades and views). The grid
 arrives from the charge-spreading unit on the grid-in port and the potential
 leaves to the same neighbour on the grid-out port. Software programs the
 engine over an AHB-Lite slave on the fabric clock.
@@ -195,6 +195,42 @@ the number of nonzero words.
 A rotation of a full-scale value can leave the range even with all shift
 bits set, because its magnitude grows by up to the square root of two.
 Full-scale random grids therefore clamp in the x pass whatever the shifts.
+
+Saturation by pass
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3, the ECO revision, the register SAT_PASSES also tells which
+passes clamped (*spinet-fft interface*, SAT_PASSES). Bit p is set by a clamp
+in pass p, in the order x, y, z, fused, inverse z, inverse y, inverse x and
+unload, so bit p is 1 exactly when the model counts a clamp in that pass. A
+clamp belongs to the pass whose result word it clamps. SATURATED after a
+convolution is the OR of the eight bits.
+
+The sequencer keeps eight sticky flops (st_sat_passes) beside st_saturated, on
+the ungated core clock. They clear at START and on a core reset, as
+st_saturated does. Bits 0 to 6 take the lanes' and the split-scale-merge
+units' clamp flags, qualified by lanes_live and ssms_live, and are indexed by
+pass_index with no delay. Bit 7 takes the unpacker's flag alone.
+
+* A flag rises one or two cycles after its clamp, inside the unit's
+  pipeline and ahead of the clamped word. Every flag of a pass therefore comes
+  before the pass's last write, after which pass_index moves on, and indexing
+  by the undelayed pass_index puts each clamp in its own pass. A delay sized
+  to the word latency (26 to 93 cycles) would not. The first clamp flags of
+  the fused pass arrive 8 core edges after pass_index becomes 3, so a delay of
+  8 cycles or more would count them in bit 2. A delay must stay under
+  8 cycles.
+* pass_index stays at 6 through the unload. A bit indexed by it would count
+  the unpacker's clamps in bit 6, and bit 7 would never set, so bit 7 is
+  taken from the unpacker's flag with no index. The unpacker's flag is low
+  outside the unload.
+* The lanes' and the split-scale-merge units' flags are held while their
+  clocks are gated, which lanes_live and ssms_live mask, as for st_saturated.
+  lanes_live falls in the second cycle of the unload, so bits 0 to 6 are
+  stable for the whole unload.
+
+The crossing of the bits and the timing of bit 7 against BUSY are given under
+Crossings, and the register decode under Units.
 
 Accuracy
 ~~~~~~~~
@@ -525,6 +561,14 @@ writes Z1 and Z2 on the same ports. Pack uses write ports 0 to 3 and unpack
 read ports 0 to 3. Each bank's input register (enable, write enable, address
 and data) is the last flop before the macro and is placed beside its pins.
 
+From release 1.3 the AHB-Lite slave decodes register index 10 (offset
+0x028, SAT_PASSES). The decode is added by new gates ORed into the address
+check and into the read-only check, and the read data takes one more select
+input on bits 7 to 0, masked as SATURATED is until the core is seen busy.
+Without index 10 in the read-only check, a write to 0x028 would pass the
+address check and fall into the default arm of the zero-wait write, which
+writes SHIFT_INV. With it, the write gets ERROR.
+
 The banks take each grid-in beat in the cycle after it arrives. Pack
 therefore never stalls and needs no skid buffer, and gin_ready is a flop that
 depends only on the phase and the beat count. Unpack reads a beat only when
@@ -571,7 +615,8 @@ cycle from the first element of a pass to its last. It keeps running for the
 pass's drain, so the last line leaves with the same latency. Its ``sat``
 output is registered and rises two cycles after the clamp (one cycle in the
 split-scale-merge unit), which the sequencer's sticky bit allows for because
-it stays open until the drain ends.
+it stays open until the drain ends. From release 1.3 the same flags set the
+per-pass bits (Saturation by pass).
 
 About 93 words are in flight in a lane at any time, and its flop count is set
 by the schedule's latency rather than by the arithmetic. The delay lines store
@@ -633,7 +678,9 @@ neighbour restart both streams at beat 0, and confirm this by writing
 CTRL.STREAM_RESTART before the next start.
 
 A fabric reset alone clears the registers, the interrupt and the table-loaded
-bit. A running convolution finishes on its shadowed configuration.
+bit. A running convolution finishes on its shadowed configuration. The
+saturation bits (SATURATED, and SAT_PASSES from release 1.3) are core levels
+and keep their values through a fabric reset.
 
 Crossings
 ~~~~~~~~~
@@ -648,7 +695,33 @@ until it has seen it low once. The fabric answers the AHB-Lite access when the
 acknowledge arrives, and drops the request, with an ERROR response, when it
 sees the core's reset. Status levels (busy, BIST busy and result, saturation,
 core in reset) cross by two-flop synchronizers (spinet_sync) and are stable
-while they are read.
+while they are read. From release 1.3 the eight per-pass saturation bits cross
+the same way, through u_cdc.u_sync_sat_passes (16 flops on clk_fabric).
+
+Each crossing path is bounded to 1 ns with clock latency ignored, which is one
+core period at 1.0 GHz and 1.2 periods at 833 ps. The fabric takes a convolution's end
+from the synchronized busy level and holds BUSY one fabric cycle longer
+(busy_prev_q), so that a status level set shortly before busy falls is seen
+in any read that shows BUSY at 0. For the saturation bits this works as
+follows.
+
+* st_saturated is set a cycle after the clamp flags (through clamp_seen).
+  The unload's last clamp sets it one core cycle before st_busy falls.
+* st_sat_passes[7] follows the unpacker's flag without that cycle and sets
+  two core cycles before st_busy falls at the latest. Bits 0 to 6 are final
+  before the unload starts, at least 4,096 cycles earlier.
+* Bit 7 and busy pass two-flop synchronizers of the same fabric clock. With
+  its two core cycles of lead, a bit 7 path that takes the whole 1 ns bound
+  while busy's takes none still reaches its synchronizer 1.0 ns (1000 MHz) or
+  0.67 ns (1200 MHz) before busy's fall reaches its own. Bit 7 is therefore
+  captured no later than busy's fall, and the fabric cycle (2.5 ns) by which
+  BUSY is held comes on top.
+* Bit 7's wire may thus be up to a core period longer than st_saturated's,
+  which has one cycle of lead. On the layouts of release 1.3 the path from
+  st_sat_passes[7] into its synchronizer is 25 ps (1000 MHz) and 76 ps
+  (1200 MHz) longer than st_saturated's at SS, because the bit's flop sits
+  east of u_cdc beside the unpacker's flag (run record *Per-pass saturation
+  ECO*).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -752,6 +825,9 @@ command is done.
    * - st_busy, st_bist_busy, st_bist_done, st_bist_fail[9:0], st_saturated
      - in
      - core status levels, from flops
+   * - st_sat_passes[7:0]
+     - in
+     - per-pass saturation bits, from flops (release 1.3)
    * - core_rst, fabric_rst
      - out
      - the conditioned resets of both domains, from flops, with the

@@ -78,6 +78,56 @@ them one after the other.
        table write, a table read and a BIST_START.
      - Responses, status after each reset, a read-back of the whole table.
 
+The ECO revision's bench
+------------------------
+
+Release 1.3 runs a patched copy of the testbench, model and vectors
+(``eco/sat_passes/bench.patch``), applied in the grade's build folder with the
+RTL patch, while ``tb/`` and ``tests/cases`` stay as released. The patched
+model gives every case a fourth config word, the expected SAT_PASSES, and the
+generator adds nine cases that clamp in one step alone: sat_x, sat_y, sat_z,
+sat_inv_z, sat_inv_y and sat_inv_x in the pass's last line, sat_fused_first
+and sat_fused_last in the first and the last fused item that can clamp, and
+sat_unload in the last sample of the last grid-out beat. The generator
+refuses a case whose clamps fall anywhere else.
+
+Every convolution of the eleven runs also checks SAT_PASSES against the model
+and SATURATED against the OR of its bits, and ``+test=ahb`` now expects OKAY
+for a read of 0x028 and ERROR for a write. A twelfth run checks the register
+itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks
+   * - ``+test=sat_passes``
+     - The nine single-step cases and the sat case in a row, a fabric reset
+       in the sat case's fused pass and another after it, writes to 0x028,
+       a refused START, table accesses, a BIST, a core reset in a
+       convolution, and sat_unload, sat_x and sat_unload again at 0.833 ns.
+     - Each bit set alone and cleared by the next START, reads right after
+       START (masked), reads every 1,024 core cycles during BUSY (finished
+       passes final, later passes 0, no bit falls), STATUS and SAT_PASSES
+       read back to back as BUSY falls, both kept through a fabric reset,
+       ERROR with SHIFT_INV and SHIFT_FWD unchanged, cleared by a core reset
+       including the first access after it.
+
+The twelve runs take about 28 s together, against the bench's budget of
+40 s, so the register's checks share one run. On copies of the patched RTL the runs caught
+13 of 14 deliberate faults: bit 7 from the pass index, no decode of a write to
+0x028, a clear on any command, a clear on BIST, no clear on a core reset or on
+START, only lane 0's or only the first split-scale-merge unit's flag counted,
+a loop over six passes, two synchronizer bits swapped, a wrong read select, and
+no size or upper-address check at 0x028. The survivor drops the read mask
+after START. The core's clear crosses ahead of the START's acknowledge, so the
+RTL cannot show the mask, and we take it as an equivalent change. Removing the
+lanes_live or ssms_live qualifier was not caught either, because no reachable
+case holds a gated unit's flag at 1; we believe these equivalent too, but it
+is not proven. Sign-off's default mutation draw on the patched copy placed
+no mutant in the ECO's lines and left the three survivors below.
+
 Pass boundaries
 ---------------
 

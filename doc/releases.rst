@@ -1,0 +1,191 @@
+spinet-fft releases
+===================
+
+Each release of ``spinet_fft`` is signed off by whole sign-off runs from a
+fresh clone with an empty build folder: a recorded run, whose figures go into
+``runs/signoff.csv``, and a release run (``--release``) on the commit that
+holds the record. The RTL and the outline were frozen in commit 8e65abe,
+before release 1.0, and the testbench and its vectors are locked with the
+limits.
+
+Release 1.3
+-----------
+
+Release 1.3 is the ECO revision of both grades. It adds the read-only
+register SAT_PASSES at offset 0x028 (*spinet-fft interface*, SAT_PASSES),
+whose bit p is set by a clamp in pass p of the last convolution, as a
+functional ECO on the signed-off layouts of release 1.2.
+
+* The RTL change is ``eco/sat_passes/rtl.patch``: eight sticky bits in the
+  sequencer beside st_saturated, an eight-bit two-flop synchronizer on the
+  fabric clock, and the decode of offset 0x028 in the AHB-Lite slave. It
+  applies to a copy of the released sources in the grade's build folder, and
+  the released RTL, testbench, vectors, constraints and flow are not changed.
+* ``make eco`` builds the revision from the grade's frozen final layout.
+  Every unchanged cell keeps its place, and the outline, the pins and the
+  clock tree are kept.
+* Each grade's revision has its own sign-off configuration
+  (``signoff/sat_passes.toml`` with a file for each grade), build folder and
+  committed views (``views/sat_passes/`` and ``views/sat_passes/1200/``),
+  because its AHB-Lite arcs differ from release 1.2's. The block's shared
+  sign-off settings moved to ``signoff/block.toml`` unchanged (commit
+  0899d29).
+* ``make signoff`` builds both revisions of a grade and signs off both, and
+  ``make check`` also runs sign-off's function checks on the patched copy.
+* The interface now names SATURATED and SAT_PASSES as core levels that a
+  fabric reset does not clear. This has held in every release, and the
+  earlier interface left SATURATED out.
+* The design review gained the ECO's findings E1 to E9.
+
+The goals on the ECO's size were estimated from the patched netlists before
+the first layout run (*Per-pass saturation status*, Size goals).
+
+.. list-table:: Release 1.3 sign-off
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - 1000 MHz (run spinet_fft_sat_passes)
+     - 1200 MHz (run spinet_fft_1200_sat_passes)
+   * - recorded run, commit built
+     -
+     -
+     -
+   * - record in ``runs/signoff.csv``, commit
+     -
+     -
+     -
+   * - release run, commit
+     -
+     -
+     -
+   * - result
+     - SIGNOFF PASS
+     -
+     -
+   * - cells added
+     - at most 1,500
+     -
+     -
+   * - cells removed
+     - at most 2,400
+     -
+     -
+   * - cells moved
+     - 0
+     -
+     -
+   * - nets rerouted
+     - at most 1,400
+     -
+     -
+
+Release 1.2
+-----------
+
+Release 1.2 signs off two speed grades from one RTL, one flow and one
+sign-off configuration: the default grade at 1.0 GHz and the 1200 MHz grade
+with clk_core at 833 ps, in the same outline and pin order. The recorded runs
+of both grades built commit 4f3a949 and gave SIGNOFF PASS, and their rows
+went into ``runs/signoff.csv`` in commit 459c069. The release runs on commit
+459c069, each with its own output folder, gave SIGNOFF PASS with the release
+bars on both grades. The default grade's layout and views are byte for byte
+those of release 1.1. The commits after 459c069 change documents, records and
+one report script (``scripts/grades_table.py``, which neither the flow nor
+sign-off runs). The run records are *Release 1.2 sign-off*, *The 1200 MHz
+speed grade*, *The two speed grades side by side* and *Release 1.2 against
+the targets*.
+
+What changed:
+
+* ``GRADE`` selects the speed grade in the Makefile (1000 by default, or
+  1200), and each grade builds in its own folder (``build/`` and
+  ``build/1200/``). The functional constraints take the core period from the
+  grade. The sign-off configuration takes the grade with ``-D grade`` and
+  includes the grade's own file, which names the run, the design description
+  with the core period, the layout and the views. ``runs/signoff.csv`` holds
+  one set of rows for each grade (``spinet_fft`` and ``spinet_fft_1200``).
+* ``scripts/targets.py`` checks the core period that sign-off timed against
+  the grade's, and the 1200 MHz grade's configuration bounds it by a goal.
+  Both grades compute the energy of a convolution at the z pass's power as a
+  goal figure.
+* The 1200 MHz grade's views are committed under ``views/1200/``.
+* CI places the 1200 MHz grade and runs sign-off's early check on it too.
+
+What closed:
+
+* The 1200 MHz grade meets 833 ps at SS in both modes and holds at FF, with
+  SLVT on 8.1% of its cells, on the first run of the flow with only the
+  period changed. Both grades pass the whole sign-off from one checkout.
+* On the default grade's layout, the inverse y and inverse x passes, which
+  release 1.1 had left unchecked, draw 0.04 and 0.16 mW less than the z
+  pass, which stays the virus's highest of the six passes run there. Its
+  energy per convolution is on record too.
+* The 1200 MHz grade's power, drop and energy are on record for the chip to
+  plan with (run record *Power and drop of release 1.2*).
+
+.. figure:: layout_1200.png
+   :width: 450
+
+   The 1200 MHz grade's layout of release 1.2, the one that the release run
+   spinet_fft_1200 judged on commit 459c069 (``flow/picture.py`` on
+   ``build/1200/flow/final/spinet_fft.def`` with its netlist).
+
+Release 1.1
+-----------
+
+The recorded run built the layout of commit f39e94a and gave SIGNOFF PASS,
+with its rows in ``runs/signoff.csv`` in commit b460107. The release run on
+commit b460107 gave SIGNOFF PASS with the release bars (run record *Release
+1.1 sign-off*).
+
+What changed:
+
+* The limits add 1.52 mW to each SRAM instead of 2.3 mW, so a busy bank
+  counts 3.00 to 3.03 mW in the virus's z pass, and the testbench and its
+  vectors are locked with them.
+* The power grid has a second set of M5 straps above the south pin strip.
+  The grid pins keep their positions of release 1.0, and the LEF and pin
+  order are unchanged.
+* The clock tree's leaves drive 24 sinks at most instead of 64, and no last
+  clock stage stays below the lowest M8 pair.
+* New timing models under ``views/`` from the new layout.
+
+What closed:
+
+* Each pass's power with the SRAMs counted as the specification counts them
+  stands beside sign-off's count. The z pass is the virus's highest by both,
+  and sign-off's power and IR checks stay on it.
+* The last clock stages are below the surrounding logic at the worst pin on
+  both rails, and the block's worst drop fell from 10.87 to 9.95 mV on VDD
+  and from 10.65 to 9.14 mV on VSS against the layout of release 1.0 with the
+  same limits (run record *IR hot spots*).
+* The worst paths of every group are on record, with what limits each and
+  the clock tree as built (run record *Worst paths of the release 1.1
+  layout*).
+
+Release 1.0
+-----------
+
+The first release held the RTL, the testbench and model, the constraints of
+both modes, the flow from synthesis to GDS and views, the sign-off
+configuration and record, and the LEF abstract, the three timing models and
+the pin order under ``views/``. The recorded run built the layout of commit
+c429322 and gave SIGNOFF PASS, with its rows in ``runs/signoff.csv`` in
+commit dbf55d3, and the release run on commit dbf55d3 gave SIGNOFF PASS with
+the release bars.
+
+What closed:
+
+* The virus draws at least the workload's power in every pass (*Design
+  review*, R1), and sign-off's power and IR checks take its highest-power
+  pass.
+* The IR hot spots below the first bump row and at the ends of the macro
+  channels were cleared by denser M8 pairs, straps at the channel rail ends
+  and spaced last clock stages (run record *IR hot spots*).
+* A completed BIST's outcome survives a core reset, as the interface states
+  and the testbench checks.
+
+The limits then added 2.3 mW to every SRAM, so sign-off counted a busy bank
+at 3.8 mW against the specification's 3 mW. Release 1.1 lowered it to
+1.52 mW.
