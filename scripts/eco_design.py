@@ -25,8 +25,8 @@ def main():
     clocks[0]["period_ns"] = period
     clocks[0]["target_ns"] = period
 
-    # The bench runs from the project's root, so every path of the copy is given from there, and the bench reads
-    # the copy's vectors through +cases.
+    # The bench runs from the project's root, so every path of the copy is given from there. The run names stay
+    # those of the released bench, which the limits name; the copy's bench finds its own vectors (eco.mk).
     design["files"] = [f"{copy}/{path}" for path in design["files"]]
     design["inc"] = [f"{copy}/{path}" for path in design.get("inc", [])]
     bench = design["bench"]
@@ -35,7 +35,6 @@ def main():
     if bench.get("data") != ["tests/cases"]:
         sys.exit(f"eco design: the bench's data must be tests/cases, not {bench.get('data')}")
     bench["data"] = [f"{copy}/tests/cases"]
-    bench["plusargs"] = [f"{entry} +cases={copy}/tests/cases" for entry in bench["plusargs"]]
     design["model"] = f"{copy}/{design['model']}"
 
     for path in design["files"] + bench["files"] + [design["model"]]:

@@ -42,13 +42,17 @@ define eco_timed
 endef
 
 # PATCHED COPY
-# The released files are copied, the patches applied in order, and the patched model writes the vectors.
-INPUTS_eco_src = $(ECO_COPIED) $(ECO_PATCHES)
+# The released files are copied, the patches applied in order, and the patched model writes the vectors. The bench
+# runs from the project's root and reads tests/cases by default, so the copy's bench is pointed at the copy's
+# vectors. A plusarg would rename the runs, which the limits name.
+INPUTS_eco_src = $(ECO_COPIED) $(ECO_PATCHES) $(ECO_HOME)/eco.mk
 eco-src: $(ECO_DESIGN)
 $(ECO_SRC)/design.json: $(ECO_FLOW)/src.sum
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i 's|"tests/cases"|"$(ECO_SRC)/tests/cases"|' $(ECO_SRC)/tb/spinet_fft_tb.sv
+	grep -q '"$(ECO_SRC)/tests/cases"' $(ECO_SRC)/tb/spinet_fft_tb.sv
 	$(call eco_timed,(cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py),vectors)
 
 $(ECO_DESIGN): $(ECO_SRC)/design.json scripts/eco_design.py scripts/grade_design.py
