@@ -89,7 +89,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--grade", nargs=4, action="append", required=True,
                         metavar=("MHZ", "RUN", "SUMMARY", "COMMIT"),
-                        help="a grade, its whole sign-off run folder, its flow's final summary report, and the "
+                        help="a grade in MHz or a column label, its whole sign-off run folder, its flow's final summary report, and the "
                              "commit that the run built")
     parser.add_argument("output", type=Path)
     args = parser.parse_args()
@@ -107,7 +107,8 @@ def main():
             except Missing as error:
                 problems.append(f"{run}: {error}")
                 cells.append("MISSING")
-        columns.append((f"{mhz} MHz", cells, f"{report.get('name')} on {commit}: {verdict}"))
+        # A plain number is a grade in MHz; any other label (a grade and its revision) is printed as given.
+        columns.append((f"{mhz} MHz" if mhz.isdigit() else mhz, cells, f"{report.get('name')} on {commit}: {verdict}"))
 
     header = ["figure"] + [name for name, _, _ in columns]
     rows = [[label] + [column[1][index] for column in columns] for index, (label, _) in enumerate(ROWS)]
