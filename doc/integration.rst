@@ -42,15 +42,16 @@ revisions must not be mixed.
 Each folder holds the LEF abstract ``spinet_fft.lef``, the timing models
 ``spinet_fft.slow.lib``, ``spinet_fft.typical.lib`` and
 ``spinet_fft.fast.lib``, and the pin list ``spinet_fft.pins.txt``. The ECO
-revision's views are committed once its sign-off runs have passed. Every
-whole sign-off run rebuilds a revision's views from its final layout and
-holds the committed copies equal to the ones just built. The netlist, SPEF,
+revision's views were committed from its final layouts in commit 7e98e23.
+Every whole sign-off run rebuilds a revision's views from its final layout
+and holds the committed copies equal to the ones just built, as the recorded
+runs of both grades on commit a124a07 did. The netlist, SPEF,
 SDC and GDS are not committed, and make builds them (see Rebuilding the views
 below).
 
-Timing and power figures below come from the ECO revision's whole sign-off
-runs, spinet_fft_sat_passes (1000 MHz) and spinet_fft_1200_sat_passes
-(1200 MHz). The figures of release 1.2 are kept in the run records *Timing
+Timing and power figures below come from the ECO revision's recorded whole
+sign-off runs on commit a124a07, spinet_fft_sat_passes (1000 MHz) and
+spinet_fft_1200_sat_passes (1200 MHz), both SIGNOFF PASS. The figures of release 1.2 are kept in the run records *Timing
 models of release 1.2* and *Power and drop of release 1.2*.
 
 Outline
@@ -211,7 +212,7 @@ M9 hold nothing but the block's supply mesh.
 
 The LEF abstract obstructs M1 to M9 over the whole die, so the chip routes
 nothing across the block and reaches every pin from outside its west and
-south edges. We need no halo beyond what the chip's router takes to reach the
+south edges. The block needs no halo beyond what the chip's router takes to reach the
 pins.
 
 Clocks and resets
@@ -246,28 +247,28 @@ the table below. The timing model carries it as its clock-tree paths.
      - port registers from the mean, at most
    * - 1000 MHz
      - clk_core
-     -
-     -
-     -
-     -
+     - 410.4
+     - 314.5
+     - 261.4
+     - 9.6
    * - 1000 MHz
      - clk_fabric
-     -
-     -
-     -
-     -
+     - 111.8
+     - 85.4
+     - 70.8
+     - 3.4
    * - 1200 MHz
      - clk_core
-     -
-     -
-     -
-     -
+     - 422.2
+     - 324.1
+     - 269.6
+     - 8.8
    * - 1200 MHz
      - clk_fabric
-     -
-     -
-     -
-     -
+     - 107.5
+     - 81.2
+     - 66.8
+     - 2.8
 
 These means come from sign-off's clock check with the functional constraints
 in each grade's whole sign-off run of the ECO revision.
@@ -282,7 +283,7 @@ Resets
 rst_core_n and rst_fabric_n are active low and asynchronous at the pins. Each
 enters a two-flop synchronizer in its domain, and every other flop is reset
 synchronously, so a reset takes effect only while its clock runs. At power-up
-the chip must hold both resets low with both clocks running. Our four-state
+the chip must hold both resets low with both clocks running. The project's four-state
 power-up check held them for 60 ns (fabric) and 67 ns (core), and every
 control output was known after the release. Until the clocks have run in
 reset the outputs hold no defined value. No path runs from a reset pin to an
@@ -293,7 +294,7 @@ synchronizer clears asynchronously and the core holds itself in reset for at
 least eight core cycles however short the pulse. The pulse must still clear
 the synchronizer flops (DFFASRHQNx1, 35 to 50 ps of clear pulse at SS for
 transitions of 5 to 40 ps in the kit's Liberty), which the timing model does
-not check. We ask the chip to hold a reset low for at least one cycle of its
+not check. The chip should hold a reset low for at least one cycle of its
 own clock.
 
 A reset reaches its domain's logic two or three rising edges after the pin
@@ -411,23 +412,34 @@ it cannot read a file.
      - 1000 MHz
      - 1200 MHz
    * - grid input, worst pin
-     -
-     -
+     - 391.8 (gout_ready)
+     - 319.8 (gout_ready)
    * - grid output, worst pin
-     -
-     -
+     - 327.8 (gout_data[122])
+     - 240.4 (gout_data[4])
    * - AHB-Lite input, worst pin
-     -
-     -
+     - 952.6 (ahb_hsize[1])
+     - 888.8 (ahb_haddr[9])
    * - AHB-Lite output, worst pin
-     -
-     -
+     - 252.5 (ahb_hrdata[9])
+     - 264.2 (ahb_hrdata[5])
    * - input hold to spare at FF with 0 external delay, worst pin
-     -
-     -
+     - 28.7 (ahb_hwdata[15])
+     - 29.7 (ahb_hwdata[23])
    * - minimum period of clk_core in the model
-     -
-     -
+     - 975.1
+     - 806.0
+
+These figures come from ``scripts/liberty_arcs.py`` on the committed views
+of the ECO revision and the SS means above. The grid ports' figures and the
+minimum period equal release 1.2's. An AHB-Lite input now takes 953 ps
+(1000 MHz) and 889 ps (1200 MHz) of the 1,250 ps left on the fabric clock,
+against 746 and 625 ps in release 1.2, because the decode of offset 0x028
+lies on the address's path to the response registers. Less the fabric
+clock's 75 ps of uncertainty, 222 and 286 ps of the block's part stay
+unused, so a master held to the 1.25 ns budget still meets the block. A chip
+that was timed on release 1.2's models with tighter input delays than the
+budget must be timed again on the ECO revision's views.
 
 The hold uncertainty is 8 ps. The minimum period of clk_core comes from paths
 inside the block. Every path through an SRAM rests on the macro's
@@ -528,20 +540,20 @@ SRAM 1.65 mW against 0.2 mW.
      - 1000 MHz
      - 1200 MHz
    * - power, sign-off's count
-     -
-     -
+     - 59.31 mW, 27.43 mW of it in the SRAMs
+     - 68.83 mW, 29.61 mW of it in the SRAMs
    * - power, the specification's count (3 mW a busy SRAM, 0.2 mW an idle one)
-     -
-     -
+     - 56.28 mW
+     - 63.62 mW
    * - worst static drop, VDD (mV, % of 0.7 V, where)
-     -
-     -
+     - 9.95 (1.42%), a lane 1 delay-line register at (273.0, 2.4) um in the south pin strip
+     - 11.42 (1.63%), an input buffer at (263.9, 2.4) um in the south pin strip
    * - worst static drop, VSS (mV, % of 0.7 V, where)
-     -
-     -
+     - 9.14 (1.31%), a lane 0 delay-line register at (38.7, 2.7) um in the south pin strip
+     - 11.14 (1.59%), a clock leaf buffer at (23.5, 15.1) um in the south-west corner
    * - left to the chip at the block's bumps, VDD and VSS
-     -
-     -
+     - 0.98% (6.9 mV) and 1.09% (7.7 mV)
+     - 0.77% (5.4 mV) and 0.81% (5.7 mV)
 
 In release 1.2 the virus's z pass drew 59.28 mW (1000 MHz) and 68.80 mW
 (1200 MHz), and the worst drop was 1.42% on VDD and 1.31% on VSS (1000 MHz),

@@ -377,7 +377,7 @@ Resets
 A reset pin's fall reaches its domain's logic two or three rising edges of its
 clock later, so the port flops (gin_ready, gout_valid) are low from the third
 or fourth rising edge after the fall. Its rise reaches the logic on the fourth
-rising edge after it. We call the cycles in between the domain's reset window.
+rising edge after it. The cycles in between are the domain's reset window.
 
 .. list-table:: Reset outcomes
    :header-rows: 1

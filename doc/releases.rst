@@ -49,36 +49,54 @@ the first layout run (*Per-pass saturation status*, Size goals).
      - 1200 MHz (run spinet_fft_1200_sat_passes)
    * - recorded run, commit built
      -
-     -
-     -
+     - a124a07
+     - a124a07
    * - record in ``runs/signoff.csv``, commit
      -
-     -
-     -
+     - e8b07a7
+     - e8b07a7
    * - release run, commit
      -
-     -
-     -
+     - e8b07a7
+     - e8b07a7
    * - result
      - SIGNOFF PASS
-     -
-     -
+     - recorded: SIGNOFF PASS; release: not finished at this commit
+     - recorded: SIGNOFF PASS; release: not finished at this commit
    * - cells added
      - at most 1,500
-     -
-     -
+     - 472
+     - 479
    * - cells removed
      - at most 2,400
-     -
-     -
+     - 164
+     - 170
    * - cells moved
      - 0
-     -
-     -
+     - 0
+     - 0
    * - nets rerouted
      - at most 1,400
-     -
-     -
+     - 1,042
+     - 1,048
+
+The recorded runs ran ``make signoff`` (with ``SIGNOFF_FLAGS="--record -j
+7"``) in fresh clones of commit a124a07 with empty build folders, one for
+each grade. Each rebuilt its grade's frozen layout, whose DEF is byte for
+byte release 1.2's (md5 c14ac086da6e... at 1000 MHz, bf6700ba7617... at
+1200 MHz), built the ECO revision from it (the same final DEFs as in
+development, md5 14399ac12358... and 9ce0c9add744...), signed off both
+revisions in whole runs, and ran the own checks on both layouts. All four
+runs gave SIGNOFF PASS. The frozen revisions' figures equal those recorded
+for release 1.2, so ``runs/signoff.csv`` gained only the ECO revisions'
+rows. Two earlier pairs of recorded runs did not count: the first failed the
+power and drop checks through a renamed bench run (fixed in a124a07), and
+the second ended when the machine was shut down (run record *Per-pass
+saturation ECO*).
+
+The ECO revision's figures beside the frozen revision's are in that run
+record. Timing, drop and the worst paths are release 1.2's, scan shift's
+worst path gained 45 and 33 ps, and the virus's z pass draws 0.03 mW more.
 
 Release 1.2
 -----------

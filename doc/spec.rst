@@ -865,7 +865,7 @@ Floorplan
 
 The ten macros are placed upright along the north edge and are not rotated.
 A fakeram7_2048x39 is 20.33 um wide and 166.6 um tall, with all its pins on
-its west edge. We therefore place the macros in pairs whose pin edges face a
+its west edge. The macros therefore stand in pairs whose pin edges face a
 shared channel, with the west macro of a pair mirrored (MY) and the east one
 in R0. The influence pair is westmost, beside the AHB-Lite slave and the BIST,
 and the eight banks follow in order. Each bank's input registers are placed in

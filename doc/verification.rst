@@ -122,10 +122,10 @@ START, only lane 0's or only the first split-scale-merge unit's flag counted,
 a loop over six passes, two synchronizer bits swapped, a wrong read select, and
 no size or upper-address check at 0x028. The survivor drops the read mask
 after START. The core's clear crosses ahead of the START's acknowledge, so the
-RTL cannot show the mask, and we take it as an equivalent change. Removing the
-lanes_live or ssms_live qualifier was not caught either, because no reachable
-case holds a gated unit's flag at 1; we believe these equivalent too, but it
-is not proven. Sign-off's default mutation draw on the patched copy placed
+RTL cannot show the mask, and the change is taken as equivalent in RTL
+simulation. Removing the lanes_live or ssms_live qualifier was not caught
+either: no run held a gated unit's flag at 1. These are believed equivalent
+too, but no proof was made, and they stay listed as weaknesses. Sign-off's default mutation draw on the patched copy placed
 no mutant in the ECO's lines and left the three survivors below.
 
 Pass boundaries
@@ -143,7 +143,7 @@ in nanoseconds of simulation time. Four of them are measured at the grid ports:
 The span from ``pass_x_ns`` to ``pass_unload_ns`` holds the seven passes and
 the control cycles around them. The pass lengths are taken from the table
 "Phases of one convolution" (*spinet-fft specification*, section Data flow),
-66,112 cycles in all. We spread the control cycles evenly over the eight gaps
+66,112 cycles in all. The control cycles are spread evenly over the eight gaps
 before, between and after the passes. The boundary of pass k (k = 1 for y to
 k = 6 for inverse x) is then ``pass_x_ns`` plus k + 1 gaps plus the lengths of
 the passes before it. The x window also holds the first gap because it starts

@@ -149,6 +149,22 @@ core.
      - 0
      - 8,696, 53.2%
      - ``signoff_1_2.rst``, ``grades.rst``
+   * - release 1.3, ECO revision of the default grade (SAT_PASSES)
+     - whole sign-off, PASS (recorded)
+     - +29.9, 0
+     - +9.0
+     - 0
+     - 0
+     - 8,724, 53.3%
+     - ``eco_sat_passes.rst``
+   * - release 1.3, ECO revision of the 1200 MHz grade
+     - whole sign-off, PASS (recorded)
+     - +31.0, 0 (833 ps)
+     - +8.8
+     - 0
+     - 0
+     - 8,977, 53.6%
+     - ``eco_sat_passes.rst``
 
 The first three rows were placed from the RTL before the deeper lane and
 split-scale-merge pipelines, the others from the RTL with them.
@@ -159,4 +175,6 @@ pass that replaced it. ``drc_samples.rst`` records the DRC deck on further
 samples of windows, and ``worst_paths.rst`` the worst paths of the
 release 1.1 layout by group. ``speed_grade_1200.rst`` follows the 1200 MHz
 grade from placement to sign-off, and ``grades.rst`` sets the two grades side
-by side from their whole sign-off runs.
+by side from their whole sign-off runs. ``eco_sat_passes.rst`` records the
+functional ECO of release 1.3 on both grades' layouts, from its size against
+its goals to its sign-off.

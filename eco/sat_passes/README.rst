@@ -75,7 +75,7 @@ the same for both grades.
   (191) feed no other register and are left without a load, on 1,281 sites.
 * Repair. The frozen layouts carry about 0.41 hold buffers a flop (5,042 for 12,303 flops at 1000 MHz). The 24 new
   flops and the 34 new data inputs give about 24 hold cells by that ratio. The fabric cones have 2.5 ns and the
-  eight core bits a short path from the pass index, so setup repair should need few buffers. We allow 50 repair
+  eight core bits a short path from the pass index, so setup repair should need few buffers. The estimate allows 50 repair
   cells in all.
 * Fill. The rows are filled with two-site fillers. Cells placed where fillers stood remove about one filler for
   every two sites (about 1,700 for 3,350 sites of new and repair cells), and the sites of the dead gates are
@@ -83,7 +83,7 @@ the same for both grades.
 * Nets. The patch adds about 516 nets (442 gate outputs, 24 flop outputs and the repair buffers' nets). About
   232 existing nets feed the new cones and about 190 fed the old ones, which overlap largely, and the 34 data
   inputs, up to four clock leaves and the four scan hops around the new flops change too. The incremental router
-  also reroutes some neighbours, which we take as a fifth on top.
+  also reroutes some neighbours, taken as a fifth on top.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +103,10 @@ the same for both grades.
    * - nets_rerouted
      - about 516 new and 450 changed nets, a fifth more for the router
      - at most 1,400
+
+The recorded runs of release 1.3 measured 472 and 479 cells added (1000 and 1200 MHz), 164 and 170 removed, none
+resized or moved, and 1,042 and 1,048 nets rerouted, all within the goals (run record *Per-pass saturation ECO*).
+Sign-off counts no filler, so the goals on added and removed cells, which allowed for fillers, are looser than the
+patch and its repair cells needed. They stay as set before the first layout run. The dead gates were fewer than
+estimated (164 and 170 against 190 and 191) because the estimate left out the inverters that also drive the
+ahb_hrdata output buffers.
