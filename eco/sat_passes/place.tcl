@@ -63,34 +63,7 @@ puts [format "Placement: %d new cells legalized, moved %.2f um on average and %.
     [llength $new_cells] [expr {$total / [llength $new_cells]}] $worst]
 
 # FILLERS BACK
-set removed {}
-set masters {}
-foreach filler $fillers {
-    lassign $filler name master_name x y orient source
-    if {![dict exists $masters $master_name]} {
-        dict set masters $master_name [$db findMaster $master_name]
-    }
-    set master [dict get $masters $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set covered 0
-    if {[dict exists $occupied $y]} {
-        foreach span [dict get $occupied $y] {
-            if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
-                set covered 1
-                break
-            }
-        }
-    }
-    if {$covered} {
-        lappend removed $name
-        continue
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    $inst setSourceType $source
-}
+set removed [restore_fillers $block $fillers $occupied]
 puts "Fillers: [expr {[llength $fillers] - [llength $removed]}] put back, [llength $removed] removed under new cells"
 set handle [open $::env(FLOW_OUT)_fillers_removed.txt w]
 foreach name $removed {

@@ -156,34 +156,7 @@ foreach inst [concat [lmap name [dict keys $new_cells] {$block findInst $name}] 
     set box [$inst getBBox]
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set removed {}
-set masters {}
-foreach filler $fillers {
-    lassign $filler name master_name x y orient source
-    if {![dict exists $masters $master_name]} {
-        dict set masters $master_name [$db findMaster $master_name]
-    }
-    set master [dict get $masters $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set covered 0
-    if {[dict exists $occupied $y]} {
-        foreach span [dict get $occupied $y] {
-            if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
-                set covered 1
-                break
-            }
-        }
-    }
-    if {$covered} {
-        lappend removed $name
-        continue
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    $inst setSourceType $source
-}
+set removed [restore_fillers $block $fillers $occupied]
 filler_placement -prefix ${eco_prefix}fill_ $filler_cells
 check_placement
 global_connect

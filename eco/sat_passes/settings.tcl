@@ -27,3 +27,39 @@ set eco_fabric_chain $core_chains
 # REPAIR
 set eco_repair_setup_margin $eco_setup_margin
 set eco_repair_hold_margin $eco_hold_margin
+
+# FILLERS BACK
+# Puts the fillers taken out before an edit back under their own names and places, except those that a span in
+# occupied (a dict from a row's y to the x spans of the new cells on it) now covers. Returns the names left out.
+proc restore_fillers {block fillers occupied} {
+    set db [ord::get_db]
+    set removed {}
+    set masters {}
+    foreach filler $fillers {
+        lassign $filler name master_name x y orient source
+        if {![dict exists $masters $master_name]} {
+            dict set masters $master_name [$db findMaster $master_name]
+        }
+        set master [dict get $masters $master_name]
+        set right [expr {$x + [$master getWidth]}]
+        set covered 0
+        if {[dict exists $occupied $y]} {
+            foreach span [dict get $occupied $y] {
+                if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
+                    set covered 1
+                    break
+                }
+            }
+        }
+        if {$covered} {
+            lappend removed $name
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $inst setSourceType $source
+    }
+    return $removed
+}
