@@ -61,8 +61,8 @@ the first layout run (*Per-pass saturation status*, Size goals).
      - e8b07a7
    * - result
      - SIGNOFF PASS
-     - recorded: SIGNOFF PASS; release: not finished at this commit
-     - recorded: SIGNOFF PASS; release: not finished at this commit
+     - recorded: SIGNOFF PASS; release: SIGNOFF PASS
+     - recorded: SIGNOFF PASS; release: SIGNOFF PASS
    * - cells added
      - at most 1,500
      - 472
@@ -93,6 +93,16 @@ rows. Two earlier pairs of recorded runs did not count: the first failed the
 power and drop checks through a renamed bench run (fixed in a124a07), and
 the second ended when the machine was shut down (run record *Per-pass
 saturation ECO*).
+
+The release runs of the ECO revision on commit e8b07a7, which holds the
+record, gave SIGNOFF PASS with the release bars on both grades, in the
+recorded runs' clones and build folders (the commits differ only in
+``runs/signoff.csv``). The commits after e8b07a7 change documents and
+records, a report script (``scripts/grades_table.py``, which neither the flow
+nor sign-off runs), and the ECO's placement and repair scripts, whose two
+copies of the loop that puts fillers back became one procedure: rebuilt from
+the recorded runs' frozen databases, the ECO's final DEFs of both grades
+stayed byte for byte the same.
 
 The ECO revision's figures beside the frozen revision's are in that run
 record. Timing, drop and the worst paths are release 1.2's, scan shift's

@@ -172,6 +172,106 @@ flag, and at 1200 MHz repair put a slew buffer on the synchronizer's input.
 The bit leads busy's fall by two core cycles where SATURATED leads it by one,
 so the longer wire is covered (*spinet-fft specification*, Crossings).
 
+Release runs
+------------
+
+The release runs on commit e8b07a7, which holds the record, ran in the same
+clones, on the recorded runs' build folders, with their own output folders
+(the two commits differ only in ``runs/signoff.csv``; ``make eco-signoff
+SIGNOFF_FLAGS="--release -j 7" ECO_OUT=build/signoff/release_eco_1000``, and
+with ``GRADE=1200``). Both gave SIGNOFF PASS with the release bars, the
+record check among them (every figure within 2% of ``runs/signoff.csv``).
+The check lines of both runs, without their notes:
+
+.. code-block:: text
+
+   signoff 1.6d: spinet_fft_sat_passes (block, asap7); logs in the run's folder
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  bench        16 of 16 items passed, 157 s
+   PASS  design       14 of 14 items passed, 167 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     5 of 5 items passed, 296 s
+   PASS  crossings    8 of 8 items passed, 330 s
+   PASS  equiv        6 of 6 items passed, 397 s
+   PASS  frozen       6 of 6 items passed, 567 s
+   PASS  placement    4 of 4 items passed, 673 s
+   PASS  lvs          7 of 7 items passed, 939 s
+   PASS  gatesim      24 of 24 items passed, 1144 s
+   PASS  rtl          7 of 7 items passed, 1588 s
+   PASS  grid         7 of 7 items passed, 1591 s
+   PASS  macros       7 of 7 items passed, 1784 s
+   PASS  power        4 of 4 items passed, 1981 s
+   PASS  parasitics   3 of 3 items passed, 2107 s
+   PASS  electrical   13 of 13 items passed, 2107 s
+   PASS  slack        42 of 42 items passed, 2110 s
+   PASS  corners      11 of 11 items passed, 2110 s
+   PASS  mutants      2 of 2 items passed, 2379 s
+   PASS  exceptions   3 of 3 items passed, 2896 s
+   PASS  constrained  19 of 19 items passed, 2897 s
+   PASS  clocks       16 of 16 items passed, 2897 s
+   PASS  sdc          21 of 21 items passed, 2898 s
+   PASS  drc          3 of 3 items passed, 3008 s
+   PASS  ir           2 of 2 items passed, 3098 s
+   PASS  routing      6 of 6 items passed, 3211 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS spinet_fft_sat_passes: 31 passed; not applicable: antenna, levels, faults
+
+.. code-block:: text
+
+   signoff 1.6d: spinet_fft_1200_sat_passes (block, asap7); logs in the run's folder
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  bench        16 of 16 items passed, 144 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     5 of 5 items passed, 318 s
+   PASS  crossings    8 of 8 items passed, 335 s
+   PASS  equiv        6 of 6 items passed, 340 s
+   PASS  frozen       6 of 6 items passed, 554 s
+   PASS  lvs          7 of 7 items passed, 955 s
+   PASS  gatesim      24 of 24 items passed, 1130 s
+   PASS  grid         7 of 7 items passed, 1610 s
+   PASS  rtl          7 of 7 items passed, 1741 s
+   PASS  power        4 of 4 items passed, 1859 s
+   PASS  electrical   13 of 13 items passed, 1974 s
+   PASS  parasitics   3 of 3 items passed, 1976 s
+   PASS  slack        42 of 42 items passed, 1979 s
+   PASS  corners      11 of 11 items passed, 1979 s
+   PASS  macros       7 of 7 items passed, 1984 s
+   PASS  placement    4 of 4 items passed, 1995 s
+   PASS  mutants      2 of 2 items passed, 2491 s
+   PASS  ir           2 of 2 items passed, 2570 s
+   PASS  routing      6 of 6 items passed, 3104 s
+   PASS  drc          3 of 3 items passed, 3110 s
+   PASS  constrained  19 of 19 items passed, 3167 s
+   PASS  exceptions   3 of 3 items passed, 3167 s
+   PASS  clocks       16 of 16 items passed, 3167 s
+   PASS  sdc          21 of 21 items passed, 3167 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS spinet_fft_1200_sat_passes: 31 passed; not applicable: antenna, levels, faults
+
+The project's own checks on the ECO layouts, from the recorded runs'
+``make eco-own-checks`` (and ``make own-checks`` on the frozen layouts), gave
+on both grades:
+
+.. code-block:: text
+
+   SCAN PASS
+   FOURSTATE PASS
+   FOURSTATE PASS
+   TARGETS PASS
+
 What failed and what was not checked
 ------------------------------------
 

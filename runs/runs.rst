@@ -150,7 +150,7 @@ core.
      - 8,696, 53.2%
      - ``signoff_1_2.rst``, ``grades.rst``
    * - release 1.3, ECO revision of the default grade (SAT_PASSES)
-     - whole sign-off, PASS (recorded)
+     - whole sign-off, PASS (recorded, and the release run)
      - +29.9, 0
      - +9.0
      - 0
@@ -158,7 +158,7 @@ core.
      - 8,724, 53.3%
      - ``eco_sat_passes.rst``
    * - release 1.3, ECO revision of the 1200 MHz grade
-     - whole sign-off, PASS (recorded)
+     - whole sign-off, PASS (recorded, and the release run)
      - +31.0, 0 (833 ps)
      - +8.8
      - 0
