@@ -31,7 +31,10 @@ functional ECO on the signed-off layouts of release 1.2.
   sign-off settings moved to ``signoff/block.toml`` unchanged (commit
   0899d29).
 * ``make signoff`` builds both revisions of a grade and signs off both, and
-  ``make check`` also runs sign-off's function checks on the patched copy.
+  ``make check`` also runs sign-off's function checks on the patched copy,
+  beside those on the RTL. CI (``.ci/run``) passed on a fresh clone of
+  commit 4391ee5 with an empty HOME in 897 s, with no other run on the
+  machine.
 * The interface now names SATURATED and SAT_PASSES as core levels that a
   fabric reset does not clear. This has held in every release, and the
   earlier interface left SATURATED out.
