@@ -24,15 +24,7 @@ close $handle
 # FILLERS OUT
 # The legalizer takes fillers as fixed cells, so all of them go while the new cells are legalized. Each one that
 # no new cell covers afterwards comes back under its own name and place.
-set fillers {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-        lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient] \
-            [$inst getSourceType]]
-    }
-}
-remove_fillers
+set fillers [take_fillers $block]
 
 # LEGALIZATION
 set locked {}

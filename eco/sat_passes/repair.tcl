@@ -4,16 +4,7 @@ source flow/reports.tcl
 source eco/sat_passes/settings.tcl
 set_thread_count $flow_threads
 
-read_corner_libraries
-read_db $::env(FLOW_IN).odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+read_routed_database
 set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix $::env(FLOW_OUT)
@@ -75,15 +66,7 @@ puts "Repair: [llength $held_insts] cells and [llength $held_nets] nets held"
 # FILLERS OUT
 # The legalizer takes fillers as fixed cells. They all go while repair places its cells, and each one that no
 # new cell covers afterwards comes back under its own name and place.
-set fillers {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-        lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient] \
-            [$inst getSourceType]]
-    }
-}
-remove_fillers
+set fillers [take_fillers $block]
 
 # REPAIR
 # Limits are repaired with the case analysis on the scan and test enables lifted, as the flow's last stage does.

@@ -3,16 +3,7 @@ source flow/common.tcl
 source eco/sat_passes/settings.tcl
 set_thread_count $flow_threads
 
-read_corner_libraries
-read_db $::env(FLOW_IN).odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+read_routed_database
 set block [ord::get_db_block]
 set prefix $::env(FLOW_OUT)
 

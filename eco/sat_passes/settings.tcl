@@ -28,6 +28,40 @@ set eco_fabric_chain $core_chains
 set eco_repair_setup_margin $eco_setup_margin
 set eco_repair_hold_margin $eco_hold_margin
 
+# ROUTED DATABASE
+# Reads the stage's input database with the libraries of both corners, the functional constraints on propagated
+# clocks, and the wire and routing-layer settings of the flow's routing stages.
+proc read_routed_database {} {
+    global func_sdc platform_dir clock_wire_layer dont_use_cells min_signal_layer max_signal_layer \
+        min_clock_layer max_clock_layer route_adjustment
+    read_corner_libraries
+    read_db $::env(FLOW_IN).odb
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+    set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+}
+
+# FILLERS OUT
+# The legalizer takes fillers as fixed cells, so they all go while new cells are placed. Returns each one's name,
+# master, location, orientation and source type, for restore_fillers.
+proc take_fillers {block} {
+    set fillers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient] \
+                [$inst getSourceType]]
+        }
+    }
+    remove_fillers
+    return $fillers
+}
+
 # FILLERS BACK
 # Puts the fillers taken out before an edit back under their own names and places, except those that a span in
 # occupied (a dict from a row's y to the x spans of the new cells on it) now covers. Returns the names left out.
