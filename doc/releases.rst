@@ -102,10 +102,11 @@ record, gave SIGNOFF PASS with the release bars on both grades, in the
 recorded runs' clones and build folders (the commits differ only in
 ``runs/signoff.csv``). The commits after e8b07a7 change documents and
 records, a report script (``scripts/grades_table.py``, which neither the flow
-nor sign-off runs), and the ECO's placement and repair scripts, whose two
-copies of the loop that puts fillers back became one procedure: rebuilt from
-the recorded runs' frozen databases, the ECO's final DEFs of both grades
-stayed byte for byte the same.
+nor sign-off runs), and the ECO's placement, route and repair scripts,
+whose repeated parts (reading the routed database, taking the fillers out
+and putting them back) became procedures in the ECO's settings: every ECO
+stage rebuilt from the recorded runs' frozen databases gave the ECO's final
+DEFs of both grades byte for byte the same.
 
 The ECO revision's figures beside the frozen revision's are in that run
 record. Timing, drop and the worst paths are release 1.2's, scan shift's
