@@ -176,13 +176,25 @@ ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --out $(GRADE_DIR)/pictures
 
 # SIGN-OFF
-# Both revisions of the grade: the frozen layout that the stages above leave and its ECO revision, each signed off
-# in a whole run of about an hour, and the project's checks on both layouts. The ECO revision, which the chip
-# takes, is signed off first, and the two runs can go side by side with make -j 2 where the cores allow.
-# SIGNOFF_FLAGS passes --record or --release, and -j, to both.
-signoff: eco-signoff signoff-frozen
-	$(MAKE) own-checks
-	$(MAKE) eco-own-checks
+# The grade has three revisions, each built from the one before: the frozen layout that the stages above leave
+# (release 1.2), the per-pass saturation ECO (release 1.3) and the power-grid ECO (release 1.4). make signoff
+# builds the newest, checks that the final DEFs of the two earlier ones are those that their releases recorded,
+# signs it off in a whole run of about an hour and runs the project's checks on its layout. REVISION=frozen or
+# REVISION=sat_passes signs off an earlier revision instead, with its own checks. SIGNOFF_FLAGS passes --record or
+# --release, and -j. The run folders are SIGNOFF_OUT, ECO_OUT and GRID_OUT, in the order of the revisions.
+REVISION ?= grid_hotspots
+REVISIONS := frozen sat_passes grid_hotspots
+ifneq ($(words $(filter $(REVISION),$(REVISIONS))),1)
+$(error REVISION=$(REVISION) is not one of $(REVISIONS))
+endif
+REVISION_SIGNOFF_frozen := signoff-frozen
+REVISION_CHECKS_frozen := own-checks
+REVISION_SIGNOFF_sat_passes := eco-signoff
+REVISION_CHECKS_sat_passes := eco-own-checks
+REVISION_SIGNOFF_grid_hotspots := check-final-defs grid-signoff
+REVISION_CHECKS_grid_hotspots := grid-own-checks
+signoff: $(REVISION_SIGNOFF_$(REVISION))
+	$(MAKE) $(REVISION_CHECKS_$(REVISION))
 
 signoff-frozen: $(FINAL).gds $(NETLIST) $(VIEWS)/spinet_fft.fast.lib $(DESIGN)
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
@@ -244,10 +256,11 @@ function: $(DESIGN)
 test: model vectors-check function
 
 # The faster grade's constraints and placement are checked too, in its own build folder. The function checks of the
-# RTL and of the ECO revision's patched copy run side by side.
-check: model vectors-check check-floorplan equiv early
+# RTL and of the ECO revision's patched copy run side by side. The power-grid revision's configuration is read
+# and its lock compared for both grades.
+check: model vectors-check check-floorplan equiv early grid-config
 	$(MAKE) -j 2 function eco-function
-	$(MAKE) GRADE=1200 check-floorplan early
+	$(MAKE) GRADE=1200 check-floorplan early grid-config
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -255,3 +268,4 @@ clean-flow:
 FORCE:
 
 include eco/sat_passes/eco.mk
+include eco/grid_hotspots/eco.mk
