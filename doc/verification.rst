@@ -106,27 +106,100 @@ itself.
      - The nine single-step cases and the sat case in a row, a fabric reset
        in the sat case's fused pass and another after it, writes to 0x028,
        a refused START, table accesses, a BIST, a core reset in a
-       convolution, and sat_unload, sat_x and sat_unload again at 0.833 ns.
+       convolution, sat_unload, sat_x and sat_unload again at 0.833 ns, and
+       last the sat case with clk_fabric stopped through its whole
+       convolution.
      - Each bit set alone and cleared by the next START, reads right after
        START (masked), reads every 1,024 core cycles during BUSY (finished
        passes final, later passes 0, no bit falls), STATUS and SAT_PASSES
        read back to back as BUSY falls, both kept through a fabric reset,
        ERROR with SHIFT_INV and SHIFT_FWD unchanged, cleared by a core reset
-       including the first access after it.
+       including the first access after it, and both masked after a START
+       whose convolution ended before the fabric saw it busy.
 
-The twelve runs take about 28 s together, against the bench's budget of
-40 s, so the register's checks share one run. On copies of the patched RTL the runs caught
-13 of 14 deliberate faults: bit 7 from the pass index, no decode of a write to
-0x028, a clear on any command, a clear on BIST, no clear on a core reset or on
-START, only lane 0's or only the first split-scale-merge unit's flag counted,
-a loop over six passes, two synchronizer bits swapped, a wrong read select, and
-no size or upper-address check at 0x028. The survivor drops the read mask
-after START. The core's clear crosses ahead of the START's acknowledge, so the
-RTL cannot show the mask, and the change is taken as equivalent in RTL
-simulation. Removing the lanes_live or ssms_live qualifier was not caught
-either: no run held a gated unit's flag at 1. These are believed equivalent
-too, but no proof was made, and they stay listed as weaknesses. Sign-off's default mutation draw on the patched copy placed
-no mutant in the ECO's lines and left the three survivors below.
+The twelve runs take about 25 s together, against the bench's budget of
+40 s, so the register's checks share one run. On copies of the patched RTL the
+runs of release 1.3 caught 13 of 14 deliberate faults: bit 7 from the pass
+index, no decode of a write to 0x028, a clear on any command, a clear on BIST,
+no clear on a core reset or on START, only lane 0's or only the first
+split-scale-merge unit's flag counted, a loop over six passes, two
+synchronizer bits swapped, a wrong read select, and no size or upper-address
+check at 0x028. The survivor, no read mask after START, is now caught by the
+last part of the sat_passes run. Removing the lanes_live or the ssms_live
+qualifier of bits 0 to 6 passes every run, and both changes are equivalent
+(below). Sign-off's default mutation draw on the patched copy placed no mutant
+in the ECO's lines and left the three survivors below.
+
+SAT_PASSES mutations
+~~~~~~~~~~~~~~~~~~~~
+
+**Read mask after START.** While both clocks run, the mask never reaches a
+port. The sequencer takes a START at a core edge at which it clears
+st_sat_passes, raises st_busy and sets cmd_done, and u_cdc raises ack_q one
+core edge later. All three cross by two-flop synchronizers on clk_fabric, so
+in the fabric cycle in which the acknowledge first shows, fab_sat_passes is
+already 0 and the synchronized busy already 1. start_pending_d is 1 in that
+cycle through start_complete, but the cycle is a wait state of the CTRL write,
+and hrdata_q takes read data only for a zero-wait read. In the next cycle
+busy_prev_q is 1, so start_pending_d is 0 again. A core reset does not change
+this, because it clears ack_q at the same edge as st_busy. The mask is there
+for the crossing in silicon, where the acknowledge can settle a fabric cycle
+ahead of the clear and of busy.
+
+The mask does act when clk_fabric stops after the START's request has risen
+and stays stopped until the convolution has ended. The fabric then never sees
+the core busy, start_pending_q stays set, and every read until a reset falls
+in the masked window. The sat_passes run ends with such a convolution. It
+holds clk_fabric low from the edge that raises the request until 100 core
+cycles after the last grid-out beat, then expects BUSY 1, SATURATED 0 and
+SAT_PASSES 0 in the reads right after the START and 16 fabric cycles later,
+and SAT_PASSES 0xFF with SATURATED alone in STATUS after a fabric reset.
+Without the mask the run fails::
+
+   ERROR [sat with clk_fabric stopped] 1228994.120 ns: sat, read 0 after a START across the stop: SAT_PASSES 0x000000ff (ERROR 0), expected 0
+
+In this case BUSY stays 1 until a core or fabric reset and CONV_DONE is never
+set. The interface gives clk_fabric as a 400 MHz clock, so a stop lies outside
+it, but an SoC that gates its bus clock while the engine runs would see this.
+
+**lanes_live and ssms_live.** Without either qualifier the bits are the same
+for every input, because a unit's flag is 0 in every cycle in which its
+qualifier is 0.
+
+* A lane or split-scale-merge unit is clocked at a core edge when its enable
+  (lane_clock_enable or ssm_clock_enable), core_rst or scan_en was high before
+  the edge. lanes_live and ssms_live are the enables one edge later, so when
+  the qualifier is 0 the unit's sat holds the value of its last clocked edge.
+  That edge is a reset edge, the last edge of one of the unit's passes, or a
+  scan_en edge outside them.
+* The gates take core_rst, so a core reset clocks the units and clears sat,
+  and the same reset clears lanes_live and ssms_live.
+* u_addr's write stream repeats the read stream D cycles later (80 for the x
+  and inverse x passes, 26 for the fused pass and 96 for the others), a
+  unit's in_valid comes 4 cycles after the read stream's request, and
+  pass_done is registered from the last write request. The sequencer drops
+  the enable at the next edge, which still clocks the unit. A unit
+  therefore sees D - 3 clocked edges with in_valid low before its gate closes:
+  93 after the z pass, 77 after the inverse x pass and 23 after the fused
+  pass.
+* Every clamp term of spinet_ssm is gated by step[1] to step[17], the shift
+  register of in_valid, and sat is their OR one edge later, so 18 edges with
+  in_valid low give sat 0.
+* Every clamp term of spinet_fft_lane is gated by a valid bit that looks back
+  at most 45 cycles, which reads in_valid_q or group_valid[1] to
+  group_valid[3]. position steps every clocked edge, so group_valid shifts
+  every 16 edges. From any state, 49 edges with in_valid low clear these bits,
+  and clamped and sat follow in two more, 51 in all.
+* Outside its passes a unit's in_valid is 0 (lane_in_valid needs a non-fused
+  pass and ssm_in_valid the fused one), so scan_en edges keep sat at 0.
+
+A probe on a copy of the patched RTL found no cycle with a flag at 1 and its
+qualifier at 0 in the twelve runs. It counted 93, 77 and 23 edges with in_valid
+low at every closing of the gates in ``+test=virus`` and
+``+test=sat_passes``. The last lane flag fell at least 46 clocked cycles (z
+pass) and 34 (inverse x pass) before lanes_live, in the cases that clamp in a
+pass's last line. The last fused flag fell at least 1,042 cycles before
+ssms_live, because the last fused items of the cases do not clamp.
 
 Pass boundaries
 ---------------

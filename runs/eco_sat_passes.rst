@@ -272,6 +272,104 @@ on both grades:
    FOURSTATE PASS
    TARGETS PASS
 
+Bench mutations of SAT_PASSES
+-----------------------------
+
+Three hand mutations of the patched RTL passed the patched bench of the
+release runs: no read mask of SAT_PASSES after START, and no lanes_live or no
+ssms_live qualifier on bits 0 to 6. We changed one line in a copy of
+``build/eco/src/rtl`` outside the repository for each:
+
+.. code-block:: text
+
+   spinet_ahb.sv  assign sat_passes = fab_sat_passes;
+   spinet_seq.sv  assign pass_clamp = (lane_sat != '0) || (ssms_live && ssm_sat != '0);
+   spinet_seq.sv  assign pass_clamp = (lanes_live && lane_sat != '0) || (ssm_sat != '0);
+
+and built the twelve runs from the copy as ``tb/run_bench.sh`` builds them,
+with the copy's files in the order of ``build/eco/design.json``:
+
+.. code-block:: text
+
+   make eco-src
+   verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+     --top-module spinet_fft_tb -Mdir COPY/obj COPY_RTL_FILES model/fakeram7_2048x39.sv model/cells/*.v \
+     build/eco/src/tb/spinet_fft_tb.sv
+   COPY/obj/Vspinet_fft_tb +test=sat_passes +period_ns=1.0     # each run, from the project's root
+
+The mask acts only when the fabric has not seen the core busy by the cycle
+after the START's acknowledge. With both clocks running that cannot happen,
+because the core clears the bits and raises busy one core edge ahead of the
+acknowledge and all three cross by synchronizers of the same fabric clock. It
+does happen when clk_fabric stops after the START's request has risen and
+stays stopped until the convolution has ended. The sat_passes run now ends
+with such a convolution of the sat case, at 0.833 ns: clk_fabric is held low
+from 1,166.9 us to 1,229.0 us, and SAT_PASSES and SATURATED must read 0 after
+the START until a fabric reset shows 0xFF. Without the mask the run fails in
+both reads:
+
+.. code-block:: text
+
+   FAIL +test=sat_passes                                 7.3 s  Aborting...
+        ERROR [sat with clk_fabric stopped] 1228994.120 ns: sat, read 0 after a START across the stop: SAT_PASSES 0x000000ff (ERROR 0), expected 0
+        ERROR [sat with clk_fabric stopped] 1229044.120 ns: sat, read 1 after a START across the stop: SAT_PASSES 0x000000ff (ERROR 0), expected 0
+
+The other eleven runs pass on that copy. The stop is a variable of the bench's
+clock process that no other run sets, and the FIGURE lines of ``+test=virus``
+and ``+test=workload``, like the rest of their logs, are the same as before.
+The twelve runs also pass in the simulator of ``tools/``, with the same
+FIGURE lines, and the simulator fails the sat_passes run on the copy without
+the mask with the same two lines. The sat_passes run at ``+period_ns=0.833``,
+as the 1200 MHz grade runs it, passes on the patched RTL and fails on that
+copy in the same two reads.
+
+The two qualifiers are equivalent. A lane's or split-scale-merge unit's flag
+holds only while its clock is gated, and the unit is clocked for 77 (inverse x
+pass), 93 (z pass) or 23 (fused pass) edges after its last input before the
+gate closes, where its flag clears within 51 (lane) or 18 (unit) such edges.
+The argument from the RTL is in *Top-level verification*, section SAT_PASSES
+mutations. A probe on a copy found no cycle with a flag at 1 and its
+qualifier at 0 in the twelve runs, and the last lane flag fell 34 and 46
+clocked cycles before the gate closed.
+
+.. list-table:: The patched bench on the three mutations
+   :header-rows: 1
+
+   * - RTL copy
+     - bench of release 1.3
+     - bench now
+   * - patched RTL
+     - 12 runs pass
+     - 12 runs pass
+   * - no read mask after START
+     - 12 runs pass
+     - ``+test=sat_passes`` fails (2 checks), 11 pass
+   * - no lanes_live on bits 0 to 6
+     - 12 runs pass
+     - 12 runs pass (equivalent)
+   * - no ssms_live on bits 0 to 6
+     - 12 runs pass
+     - 12 runs pass (equivalent)
+
+The bench patch was rebuilt with ``git diff`` against the released files in a
+scratch repository, which gives the old patch byte for byte before the edit.
+``make eco-src`` applied it without offset or fuzz to an empty build folder,
+and sign-off's function checks on the patched copy (``make eco-function``,
+run with ``-j 4`` in ``ECO_SIGNOFF``) gave:
+
+.. code-block:: text
+
+   signoff 1.6d: spinet_fft_sat_passes (block, asap7); logs in the run's folder
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  mutants      2 of 2 items passed, 510 s
+   SIGNOFF PARTIAL spinet_fft_sat_passes (not signed off): 4 passed; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The mutation draw left the same three survivors in the BIST status logic
+(3, 12 and 97), and the figures of the workload's pass boundaries and
+conv_cycles (74,360) are unchanged. The whole target took 8.5 minutes.
+
 What failed and what was not checked
 ------------------------------------
 
@@ -287,8 +385,15 @@ What failed and what was not checked
   record comes from a third pair of runs on the same commit, from fresh
   clones with empty build folders, which built the frozen layouts, the ECO
   revisions and both sign-off runs of each grade again.
-* Removing the START mask of SAT_PASSES, and the lanes_live or ssms_live
-  qualifier of its bits, was not caught by the bench; the first is an
-  equivalent change in RTL simulation, and the others are believed equivalent
-  but not proven (*Top-level verification*, The ECO revision's bench).
+* The bench of the release runs did not catch the removal of the START mask
+  of SAT_PASSES, nor of the lanes_live or ssms_live qualifier of its bits. The
+  first is now caught, and the others are equivalent (Bench mutations of
+  SAT_PASSES above).
+* After a START whose convolution ends while clk_fabric is stopped, BUSY
+  stays 1 until a core or fabric reset and CONV_DONE is never set. The
+  interface's fabric clock runs at 400 MHz, so this lies outside it, and the
+  design was not changed.
+* The stopped-clock part of ``+test=sat_passes`` was run on the RTL alone.
+  Sign-off's gatesim check on the ECO netlists and ``make eco-function
+  GRADE=1200`` were not run with the new bench.
 * DRC of the ECO revisions ran on the deck's default sample of windows only.
