@@ -57,6 +57,9 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders of runs that held the drc check")
     parser.add_argument("--map", action="store_true",
                         help="print the die's windows, each marked by the first run that checked it")
+    parser.add_argument("--changed", help="list of shapes added by an ECO (net, layer or via, and a box or a "
+                        "point in um, one a line); the windows that they touch are counted apart and, with --map, "
+                        "drawn as x where no run checked them")
     args = parser.parse_args()
 
     grid = die_grid(args.runs[0])
@@ -85,12 +88,38 @@ def main():
             first_run[window] = number
     print(f"together: {len(first_run)} of the die's {columns * rows} windows ({100 * len(first_run) / (columns * rows):.1f}%)")
 
-    # Runs are marked 0 to 9, then a to z; unchecked windows are dots. North is up.
+    changed = set()
+    if args.changed:
+        width, height = grid[1][0] / columns, grid[1][1] / rows
+        for number, line in enumerate(Path(args.changed).read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) not in (4, 6):
+                sys.exit(f"drc windows: {args.changed} line {number} is neither a box nor a point: {line}")
+            values = [float(value) for value in fields[2:]]
+            x0, y0 = values[0], values[1]
+            x1, y1 = (values[2], values[3]) if len(values) == 4 else (x0, y0)
+            for column in range(int(x0 // width), min(int(x1 // width), columns - 1) + 1):
+                for row in range(int(y0 // height), min(int(y1 // height), rows - 1) + 1):
+                    changed.add((column, row))
+        if not changed:
+            sys.exit(f"drc windows: {args.changed} lists no shape")
+        checked = changed & first_run.keys()
+        print(f"changed: {len(changed)} windows hold added shapes, {len(checked)} of them checked, "
+              f"{len(changed) - len(checked)} unchecked")
+        for number in range(len(args.runs)):
+            own = {window for window in checked if first_run[window] == number}
+            print(f"  run {number} first checked {len(own)} changed windows")
+        unchecked = sorted(changed - checked, key=lambda window: (window[1], window[0]))
+        print("unchecked changed windows (column, row; x and y from column and row times "
+              f"{width:.2f} and {height:.2f} um): " + " ".join(f"{c},{r}" for c, r in unchecked))
+
+    # Runs are marked 0 to 9, then a to z; unchecked windows are dots, or x where they hold added shapes. North is
+    # up.
     if args.map:
         symbols = "0123456789abcdefghijklmnopqrstuvwxyz"
         for row in reversed(range(rows)):
-            print("".join(symbols[first_run[(column, row)] % len(symbols)] if (column, row) in first_run else "."
-                          for column in range(columns)))
+            print("".join(symbols[first_run[(column, row)] % len(symbols)] if (column, row) in first_run
+                          else "x" if (column, row) in changed else "." for column in range(columns)))
 
 
 if __name__ == "__main__":
