@@ -4,9 +4,9 @@ Power virus against the workload, pass by pass
 Release 1.1 counts the SRAMs as the specification does beside sign-off's own
 count, and reruns the closest passes on its layout. Release 1.2 runs more
 passes on that layout and six passes and the whole convolution on the
-1200 MHz grade's (The 1200 MHz grade, below). The first sections below
-record the runs of release 1.0, whose figures include the 2.3 mW then added to
-each SRAM.
+1200 MHz grade's (The 1200 MHz grade, below). Release 1.3 runs seven passes on
+its ECO revision (ECO revisions, below). The first sections below record the
+runs of release 1.0, whose figures include the 2.3 mW then added to each SRAM.
 
 The power virus must draw at least the workload's power in every pass of a
 convolution (design review R1). Over whole runs the workload drew more,
@@ -459,6 +459,167 @@ By sign-off's count the standard cells take about the same energy in both
 grades (1,718 nJ against 1,678 nJ of the workload), and the SRAMs less at
 1200 MHz (1,769 nJ against 1,973 nJ), because sign-off's 1.52 mW on each
 SRAM is a fixed power that the shorter convolution draws for less time.
+
+ECO revisions
+-------------
+
+An ECO revision has its own sign-off configuration, which includes the
+limits, ``signoff/block.toml`` and its grade's file, named
+``signoff/STEM_$grade.toml`` after the configuration
+(``signoff/grade_$grade.toml`` for the frozen revision). Both scripts take
+the configuration with ``--config``:
+
+.. code-block:: text
+
+   python3 scripts/power_passes.py --config signoff/sat_passes.toml --grade 1000 --jobs 2 --cores 2
+   python3 scripts/power_passes.py --config signoff/sat_passes.toml --grade 1200 --jobs 2 --cores 2
+   python3 scripts/power_passes.py --config signoff/grid_hotspots.toml --grade 1000 --jobs 2 --cores 2
+   python3 scripts/power_passes.py --config signoff/grid_hotspots.toml --grade 1200 --jobs 2 --cores 2
+
+The runs go to ``build/signoff/passes_STEM_GRADE`` unless ``--out`` is
+given, and ``--only-pass`` and ``--tabulate`` work as for the frozen
+revision. The power check reads the revision's design description, with the
+patched bench and vectors that it names, and the final DEF, so ``make eco``
+(with ``GRADE=1200`` for the other grade) must have built them. The grid
+revision's configuration names the per-pass saturation revision's design
+description, so that revision's ``design.json`` and ``src`` folder must be in
+place beside the grid revision's final layout.
+
+Included files cannot override one another, so ``scripts/workload_config.py``
+writes every include out into one file and changes only the run, the
+``[power]`` window and, with ``--layout``, the layout's folder. It leaves out
+``[frozen]`` and the goals on the frozen check's figures (``cells_added`` to
+``nets_rerouted``). A power-only run does not run that check, and
+``[frozen] start`` names the frozen revision's DEF, which a build of the ECO
+alone does not hold. The other goals are kept, and none is judged in a run
+with ``--only power``.
+
+The script had stopped on the frozen revision's configuration since the
+block's settings moved to ``signoff/block.toml`` (commit 0899d29). For both
+grades, with and without a window, the configurations it now writes are the
+ones it wrote from that configuration before the move, except for the two
+comment lines that the move added to the header.
+
+A window takes 11 minutes with two runs side by side at ``-j 2`` (the
+virus's z window 11.1 minutes, the workload's 11.6), and 13 to 14 minutes when
+the two runs are held to four cores on a loaded machine. All 18 windows of a
+revision and grade therefore take about two hours. Note that a run at ``-j 2``
+keeps up to three processes busy (two compiler jobs beside OpenROAD), so two
+runs side by side need ``taskset`` or the like to stay within four cores.
+
+Per-pass saturation revision at 1000 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's layout is the one that the release 1.3 runs signed off (final
+DEF md5 14399ac12358...), copied with its design description and patched copy
+into the build folder of a clone of commit 00b0d94 carrying the two scripts as
+they are committed with this section. Each run and pass ran in
+its own sign-off run at ``-j 2``, two at a time. The second call was held to
+four cores from the start, and the first from its fifth minute:
+
+.. code-block:: text
+
+   python3 scripts/power_passes.py --config signoff/sat_passes.toml --grade 1000 --only-pass z \
+       --jobs 2 --cores 2 --out build/signoff/passes_sat_passes_1000
+   taskset -c 11-14 python3 scripts/power_passes.py --config signoff/sat_passes.toml --grade 1000 \
+       --only-pass "grid load" --only-pass x --only-pass y --only-pass fused --only-pass "inverse z" \
+       --only-pass "inverse y" --only-pass "inverse x" --only-pass "grid unload" \
+       --only-pass "whole convolution" --jobs 2 --cores 2 --out build/signoff/passes_sat_passes_1000
+   python3 scripts/power_passes.py --config signoff/sat_passes.toml --grade 1000 --tabulate \
+       --only-pass "grid load" --only-pass x --only-pass y --only-pass z --only-pass fused \
+       --only-pass "inverse z" --only-pass "inverse y" --out build/signoff/passes_sat_passes_1000
+
+The virus's z window gives 59.315 mW, the recorded run's figure
+(``runs/signoff.csv``) to the last digit, and its activity covers the same
+85804.1 to 94095 ns of the run.
+
+.. list-table:: Power by pass, per-pass saturation revision at 1000 MHz (mW)
+   :header-rows: 1
+
+   * - pass
+     - length (us)
+     - SRAMs accessed
+     - virus, sign-off (1.52 mW added)
+     - workload, sign-off
+     - virus, specification
+     - workload, specification
+     - virus, standard cells
+     - workload, standard cells
+   * - grid load
+     - 4.09
+     - bank0 to bank7
+     - 34.19
+     - 33.29
+     - 31.21
+     - 30.31
+     - 6.81
+     - 5.91
+   * - x
+     - 8.28
+     - bank0 to bank7
+     - 57.54
+     - 56.37
+     - 54.51
+     - 53.37
+     - 30.11
+     - 28.97
+   * - y
+     - 8.29
+     - bank0 to bank7
+     - 59.26
+     - 58.43
+     - 56.23
+     - 55.40
+     - 31.83
+     - 31.00
+   * - z
+     - 8.29
+     - bank0 to bank7
+     - 59.31
+     - 58.65
+     - 56.28
+     - 55.62
+     - 31.88
+     - 31.22
+   * - fused
+     - 16.42
+     - all ten
+     - 36.70
+     - 33.91
+     - 43.28
+     - 40.49
+     - 13.28
+     - 10.49
+   * - inverse z
+     - 8.29
+     - bank0 to bank7
+     - 59.30
+     - 50.18
+     - 56.27
+     - 47.22
+     - 31.87
+     - 22.82
+   * - inverse y
+     - 8.29
+     - bank0 to bank7
+     - 59.27
+     - 56.60
+     - 56.24
+     - 53.61
+     - 31.84
+     - 29.21
+
+The second call was stopped after the inverse y pass, for lack of time, and
+the table is of the seven passes that had finished. The ECO adds 0.03 to
+0.04 mW to both runs in each pass that was also run on the frozen layout of
+release 1.1 (y, z, fused, inverse z and inverse y), and the SRAMs are
+accessed as on that layout. The z pass stays the virus's highest, 0.01 mW
+above the inverse z pass by both counts as on the frozen layout, so
+sign-off's power and IR checks keep its window on this revision too. The
+virus leads the workload in every pass that was run.
+
+The inverse x and grid unload passes and the whole convolution were not run
+on this revision, nor any pass of its 1200 MHz grade.
 
 Not checked
 -----------

@@ -36,6 +36,7 @@ ACCESS_DUTY = 0.01
 ACCESS_RULE = (f"an SRAM counts as accessed in a pass when its chip select ce_in is high for at least "
                f"{100 * ACCESS_DUTY:g}% of the window (its static probability in the window's activity)")
 LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "spinet_fft.limits.toml"
+CONFIG = "signoff/spinet_fft.toml"
 ADDER = re.compile(rf"^\s*macro_mw\.{SRAM_CELL}\s*=\s*([0-9.eE+-]+)", re.MULTILINE)
 
 INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -67,12 +68,13 @@ def limits_adder(path):
 
 
 # RUNS
-def launch(out, run, window, checks, layout, cores, grade):
+def launch(out, run, window, checks, layout, cores, grade, revision):
     name, start, end = window
     tag = tag_of(run, window)
     config = out / f"{tag}.toml"
-    subprocess.run([sys.executable, "scripts/workload_config.py", "--grade", grade, "--run", RUNS[run], "--from-figure", start,
-                    "--to-figure", end] + (["--layout", layout] if layout else []) + [str(config)], check=True)
+    subprocess.run([sys.executable, "scripts/workload_config.py", "--config", revision, "--grade", grade, "--run",
+                    RUNS[run], "--from-figure", start, "--to-figure", end] + (["--layout", layout] if layout else [])
+                   + [str(config)], check=True)
     with open(out / f"{tag}.log", "w") as log:
         cores_flag = ["-j", str(cores)] if cores else []
         status = subprocess.run(["signoff", "run", str(config), "--only", checks, "--out", str(out / tag)] + cores_flag,
@@ -228,7 +230,8 @@ def highest(rows, column):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="build/signoff/passes")
+    parser.add_argument("--config", default=CONFIG, help="the revision's sign-off configuration")
+    parser.add_argument("--out", help="default build/signoff/passes, or passes_STEM_GRADE for another configuration")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--cores", type=int, help="cores for each run (default sign-off's)")
     parser.add_argument("--limits", type=Path, default=LIMITS, help="limits file that holds the SRAM adder")
@@ -237,7 +240,7 @@ def main():
     parser.add_argument("--tabulate", action="store_true", help="table the existing runs under --out, run none")
     parser.add_argument("--ir", action="store_true", help="run the IR check in each window too")
     parser.add_argument("--grade", default="1000", help="speed grade in MHz (default 1000)")
-    parser.add_argument("--layout", help="folder that holds a copy of the grade's flow/final, read in its place")
+    parser.add_argument("--layout", help="folder that holds a copy of the grade's final layout, read in its place")
     parser.add_argument("--only-pass", action="append", help="pass names to run or table (default all)")
     args = parser.parse_args()
 
@@ -249,6 +252,9 @@ def main():
         print(f"note: {args.limits} gives no adder, so the limits' count repeats the runs' {adder} mW")
         new_adder = adder
 
+    if args.out is None:
+        stem = Path(args.config).stem
+        args.out = "build/signoff/passes" if args.config == CONFIG else f"build/signoff/passes_{stem}_{args.grade}"
     out = Path(args.out)
     windows = [window for window in PASSES if not args.only_pass or window[0] in args.only_pass]
     unknown = set(args.only_pass or []) - {window[0] for window in PASSES}
@@ -262,7 +268,8 @@ def main():
         checks = "power,ir" if args.ir else "power"
         with ThreadPoolExecutor(args.jobs) as pool:
             failed += [reason for reason in pool.map(
-                lambda job: launch(out, job[0], job[1], checks, args.layout, args.cores, args.grade), jobs) if reason]
+                lambda job: launch(out, job[0], job[1], checks, args.layout, args.cores, args.grade, args.config),
+                jobs) if reason]
     elif not out.is_dir():
         sys.exit(f"power passes: {out} not found")
 
