@@ -53,15 +53,15 @@ set width [to_dbu $grid_strap_width]
 set added {}
 foreach region $grid_regions {
     lassign $region net_name x_range y_range m8 m9
-    set x_low [to_dbu [lindex $x_range 0]]
-    set x_high [to_dbu [lindex $x_range 1]]
-    set y_low [to_dbu [lindex $y_range 0]]
-    set y_high [to_dbu [lindex $y_range 1]]
     foreach centre [lindex $m8 1] {
+        set x_low [to_dbu [lindex $x_range 0]]
+        set x_high [to_dbu [lindex $x_range 1]]
         set y [to_dbu $centre]
         lappend added [list $net_name M8 [list $x_low [expr {$y - $width / 2}] $x_high [expr {$y + $width / 2}]]]
     }
     foreach centre [lindex $m9 1] {
+        set y_low [to_dbu [lindex $y_range 0]]
+        set y_high [to_dbu [lindex $y_range 1]]
         set x [to_dbu $centre]
         lappend added [list $net_name M9 [list [expr {$x - $width / 2}] $y_low [expr {$x + $width / 2}] $y_high]]
     }
