@@ -10,35 +10,51 @@ cell is added, removed, resized or moved, and the fill stays.
 Why the corners
 ---------------
 
-The drop at the hot pins was split by layer with ``scripts/ir_network.py``
-and ``scripts/ir_split.py`` on the release 1.3 sign-off runs of both grades
-(``runs/eco_grid_hotspots.rst``). At every hot point 80 to 90% of the drop
-lies above M9's node nearest the pin, that is along the mesh from the bumps to
-the corner, and most of the rest in the single-cut via stacks from the rails
-to M5. The rails, M5 to M7 and M8 add little. The south-west corner is 50 um
-from its nearest VSS bump of the first row, at (73.4, 25) um, and 60 um below
-the one at (23.4, 75) um. The south-east corner lies halfway between the VDD
-bumps at (226.6, 25) and (326.6, 25) um and 60 um below the one at
-(276.6, 75) um. In the release 1.3 grid these paths run along one VSS or VDD
-M8 strap every 12.5 um and one M9 strap every 50 um.
+The drop at the hot pins of release 1.3 was split by layer with
+``scripts/ir_network.py`` and ``scripts/ir_split.py``
+(``runs/eco_grid_hotspots.rst``). At each of them 76 to 87% of the drop lies
+at M9's node nearest the pin, that is along the mesh from the bumps to the
+corner, and most of the rest in the single-cut via stacks from the rails to
+M5. The south-west corner is 50 um from its nearest VSS bump of the first row,
+at (73.4, 25) um, and 60 um below the one at (23.4, 75) um. The south-east
+corner lies halfway between the VDD bumps at (226.6, 25) and (326.6, 25) um
+and 60 um below the one at (276.6, 75) um. The release 1.3 grid gives each
+rail one M8 strap every 12.5 um and one M9 strap every 50 um there.
 
 What is added
 -------------
 
-In each corner, on the rail that is hot there (VSS in the south-west, VDD in
-the south-east), from the core's south edge to y = 82 um:
+Between the core's south edge and y = 82 um, which holds the logic band below
+the SRAMs:
 
-* seven M8 straps, one in the middle of each gap between two of the grid's
-  M8 pairs, so the rail has twice the M8 straps toward its first-row bumps,
-* four M9 straps beside the grid's M9 pair, which carry the corner's current
-  north to the second-row bump and cross every M8 strap of the rail on the way,
-* the grid's own via arrays at every new crossing of the rail with itself
-  (M7 to M8 and M8 to M9).
+* one M8 strap in the middle of each gap between two of the grid's M8 pairs,
+  seven gaps in all. In the south-west the gaps take VSS as far as
+  x = 96 um, and in the south-east VDD from x = 224 um, so the hot rail of
+  each corner has twice the grid's M8 straps toward its first-row bumps. In
+  between, the gaps alternate, VSS in three and VDD in four,
+* M9 straps of both rails over both lanes, VSS at x = 17.0, 30.6, 36.6, 42.6
+  and 217.0 to 248.6 um (five), and VDD at x = 50.0 to 68.6 um (four) and
+  257.4 to 283.2 um (four). They carry the lanes' current north to the
+  second-row bumps and cross every M8 strap of their rail on the way,
+* the grid's own via arrays at every new crossing of a rail with itself
+  (M7 to M8 and M8 to M9), about 195 M7 to M8 and 105 M8 to M9 arrays for
+  each rail.
 
 Every new strap is 1.6 um wide like the grid's, since the deck caps M8 and M9
 at 2.0 um. The M8 straps keep 3.05 um to the pairs on either side, and the M9
-straps at least 2.4 um to the grid's pairs. The regions and centres are in
-``settings.tcl``. M8 and M9 carry no signals, so no signal net is cut.
+straps at least 2.4 um to the grid's pairs. Segments of the two rails in one
+gap stop 4 um apart. The metal stage stops on any new strap within 1 um of
+another rail's shape on its layer. M8 and M9 carry no signals, so no signal
+net is cut. The entries and centres are in ``settings.tcl``.
+
+The new straps are not pins, and the chip's bumps still land on the grid's M9
+pins alone. The LEF abstract obstructs every layer over the whole block
+already, so it does not change.
+
+This is the third of three layouts. The first doubled only the hot rail's M8
+and M9 in each corner, and the hot spots moved to the other rail of each lane.
+The second spread both rails' M8 over the whole band and cooled the logic
+everywhere, which left the corners hottest again.
 
 Stages
 ------
