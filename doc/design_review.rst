@@ -6,7 +6,8 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults with a failing case. A second review of the
 plan, by reading alone, added the cases S1 to S5. The cases E1 to E9 were
 found against the plan of the SAT_PASSES ECO of release 1.3, before its
-layout runs. Each row gives the fix that the specification now carries and
+layout runs, and the cases G1 to G5 against the plan of the power-grid ECO of
+release 1.4, before its first layout run. Each row gives the fix that the specification now carries and
 the test or run that covers it. A run named ``+test=NAME`` is a run of the
 top-level testbench, and for E1 to E9 a run of the ECO's patched bench
 (``eco/sat_passes/bench.patch``).
@@ -284,3 +285,60 @@ top-level testbench, and for E1 to E9 a run of the ECO's patched bench
      - ``+test=sat_passes`` and ``+test=ahb`` of the patched bench: writes
        to 0x028 expecting ERROR, with SHIFT_INV and SHIFT_FWD read back
        unchanged.
+   * - G1
+     - The multipliers are hot spots too. At 1200 MHz lane 1's multipliers
+       lie 0.42 mV above the logic at the 99th percentile on VDD and lane
+       0's 0.52 mV on VSS, in the two south corners. Metal near one corner
+       and a fallback that moves clock buffers cannot clear them, and the
+       1000 MHz grade's multiplier percentiles were never recorded.
+     - serious
+     - The target covers the last clock stages and every multiplier group
+       on both rails of both grades, metal goes to both south corners, and
+       each group and grade gets three attempts before it is listed.
+     - The hot-spot table by group, worst pin and 99th percentile on both
+       rails of both grades, before and after each attempt
+       (``runs/eco_grid_hotspots.rst``, ``scripts/ir_map.py`` on each run).
+   * - G2
+     - The fallback fails its own goals. cells_moved counts every moved cell
+       whether [frozen] excepts it or not, and with base_layers dropped and
+       no placement key nothing holds the other cells.
+     - serious
+     - The fallback's goals go into the configuration before its first
+       layout run, with the reason, and [frozen] then keeps placement with
+       the moved buffers excepted.
+     - The revision's frozen and goals checks. The fallback was not needed
+       (metal only on both grades), so its configuration was never written.
+   * - G3
+     - A nets_rerouted goal from signal wires alone fails. The frozen check
+       counts the supply nets, so M8 and M9 alone already reroute two, and
+       later means and a second routing pass reroute more.
+     - serious
+     - One estimate before the first layout run over every planned means in
+       both grades' hot corners, counting VDD and VSS and one rerun
+       (``eco/grid_hotspots/README.rst``).
+     - The revision's goals check in the whole sign-off run of each grade.
+   * - G4
+     - DRC may never look at the new metal. The sample is drawn from the
+       design name, seed and window and weighted by signal wires, so the
+       default sample skips the same windows in every revision, and the M8
+       and M9 width and V7 and V8 spacing rules are not among the stock
+       classes.
+     - serious
+     - New shapes copy the grid's widths, spacings and via arrays. The
+       windows that hold new metal are mapped against the default sample,
+       further seeds run in the background, and changed windows left
+       unchecked are listed.
+     - The revision's drc check, the window map of ``scripts/drc_windows.py``
+       and the further seeds (``runs/eco_grid_hotspots.rst``).
+   * - G5
+     - The configuration loses the SAT_PASSES crossing, which lived only in
+       the first ECO's configuration. Including that file brings in its name,
+       files, goals and [frozen], and leaving the block settings out drops
+       the bump sources.
+     - serious
+     - The crossing moves into ``signoff/sat_passes_crossing.toml``, which
+       both ECO configurations include, and the power-grid configuration
+       includes the limits, the block settings and its grade's file.
+     - The revision's crossings and ir checks in the whole sign-off run of
+       each grade, and the per-pass saturation configuration's crossings
+       check, unchanged with the moved file.
