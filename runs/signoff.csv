@@ -49,31 +49,6 @@ spinet_fft_1200,setup_slack_ns,0.031035
 spinet_fft_1200,synth_cells,48787
 spinet_fft_1200,timed_endpoints,50599
 spinet_fft_1200,wire_length_um,436054
-spinet_fft_sat_passes,bench_conv_cycles,74360
-spinet_fft_sat_passes,bench_pass_end_ns,139466
-spinet_fft_sat_passes,bench_pass_fused_ns,94095
-spinet_fft_sat_passes,bench_pass_inv_x_ns,127096
-spinet_fft_sat_passes,bench_pass_inv_y_ns,118805
-spinet_fft_sat_passes,bench_pass_inv_z_ns,110514
-spinet_fft_sat_passes,bench_pass_load_ns,65140.5
-spinet_fft_sat_passes,bench_pass_unload_ns,135370
-spinet_fft_sat_passes,bench_pass_x_ns,69235.5
-spinet_fft_sat_passes,bench_pass_y_ns,77513.2
-spinet_fft_sat_passes,bench_pass_z_ns,85804.1
-spinet_fft_sat_passes,cell_area_um2,8724.03
-spinet_fft_sat_passes,conv_energy_nj,4410.64
-spinet_fft_sat_passes,core_area_um2,80478.8
-spinet_fft_sat_passes,die_area_um2,82983.3
-spinet_fft_sat_passes,excepted_endpoints,552
-spinet_fft_sat_passes,exceptions,16
-spinet_fft_sat_passes,hold_slack_ns,0.008951
-spinet_fft_sat_passes,max_delays_ns,1
-spinet_fft_sat_passes,period_ns,1
-spinet_fft_sat_passes,power_mw,59.3146
-spinet_fft_sat_passes,setup_slack_ns,0.029903
-spinet_fft_sat_passes,synth_cells,46490
-spinet_fft_sat_passes,timed_endpoints,50695
-spinet_fft_sat_passes,wire_length_um,424919
 spinet_fft_1200_sat_passes,bench_conv_cycles,74364
 spinet_fft_1200_sat_passes,bench_pass_end_ns,114241
 spinet_fft_1200_sat_passes,bench_pass_fused_ns,76377
@@ -99,3 +74,53 @@ spinet_fft_1200_sat_passes,setup_slack_ns,0.031043
 spinet_fft_1200_sat_passes,synth_cells,48984
 spinet_fft_1200_sat_passes,timed_endpoints,50695
 spinet_fft_1200_sat_passes,wire_length_um,439003
+spinet_fft_grid_hotspots,bench_conv_cycles,74360
+spinet_fft_grid_hotspots,bench_pass_end_ns,139466
+spinet_fft_grid_hotspots,bench_pass_fused_ns,94095
+spinet_fft_grid_hotspots,bench_pass_inv_x_ns,127096
+spinet_fft_grid_hotspots,bench_pass_inv_y_ns,118805
+spinet_fft_grid_hotspots,bench_pass_inv_z_ns,110514
+spinet_fft_grid_hotspots,bench_pass_load_ns,65140.5
+spinet_fft_grid_hotspots,bench_pass_unload_ns,135370
+spinet_fft_grid_hotspots,bench_pass_x_ns,69235.5
+spinet_fft_grid_hotspots,bench_pass_y_ns,77513.2
+spinet_fft_grid_hotspots,bench_pass_z_ns,85804.1
+spinet_fft_grid_hotspots,cell_area_um2,8724.03
+spinet_fft_grid_hotspots,conv_energy_nj,4411.22
+spinet_fft_grid_hotspots,core_area_um2,80478.8
+spinet_fft_grid_hotspots,die_area_um2,82983.3
+spinet_fft_grid_hotspots,excepted_endpoints,552
+spinet_fft_grid_hotspots,exceptions,16
+spinet_fft_grid_hotspots,hold_slack_ns,0.009023
+spinet_fft_grid_hotspots,max_delays_ns,1
+spinet_fft_grid_hotspots,period_ns,1
+spinet_fft_grid_hotspots,power_mw,59.3225
+spinet_fft_grid_hotspots,setup_slack_ns,0.02991
+spinet_fft_grid_hotspots,synth_cells,46490
+spinet_fft_grid_hotspots,timed_endpoints,50695
+spinet_fft_grid_hotspots,wire_length_um,424919
+spinet_fft_sat_passes,bench_conv_cycles,74360
+spinet_fft_sat_passes,bench_pass_end_ns,139466
+spinet_fft_sat_passes,bench_pass_fused_ns,94095
+spinet_fft_sat_passes,bench_pass_inv_x_ns,127096
+spinet_fft_sat_passes,bench_pass_inv_y_ns,118805
+spinet_fft_sat_passes,bench_pass_inv_z_ns,110514
+spinet_fft_sat_passes,bench_pass_load_ns,65140.5
+spinet_fft_sat_passes,bench_pass_unload_ns,135370
+spinet_fft_sat_passes,bench_pass_x_ns,69235.5
+spinet_fft_sat_passes,bench_pass_y_ns,77513.2
+spinet_fft_sat_passes,bench_pass_z_ns,85804.1
+spinet_fft_sat_passes,cell_area_um2,8724.03
+spinet_fft_sat_passes,conv_energy_nj,4410.64
+spinet_fft_sat_passes,core_area_um2,80478.8
+spinet_fft_sat_passes,die_area_um2,82983.3
+spinet_fft_sat_passes,excepted_endpoints,552
+spinet_fft_sat_passes,exceptions,16
+spinet_fft_sat_passes,hold_slack_ns,0.008951
+spinet_fft_sat_passes,max_delays_ns,1
+spinet_fft_sat_passes,period_ns,1
+spinet_fft_sat_passes,power_mw,59.3146
+spinet_fft_sat_passes,setup_slack_ns,0.029903
+spinet_fft_sat_passes,synth_cells,46490
+spinet_fft_sat_passes,timed_endpoints,50695
+spinet_fft_sat_passes,wire_length_um,424919
