@@ -306,8 +306,9 @@ top-level testbench, and for E1 to E9 a run of the ECO's patched bench
      - The fallback's goals go into the configuration before its first
        layout run, with the reason, and [frozen] then keeps placement with
        the moved buffers excepted.
-     - The revision's frozen and goals checks. The fallback was not needed
-       (metal only on both grades), so its configuration was never written.
+     - The revision's frozen and goals checks. The fallback was not tried
+       in release 1.4 (both grades are metal only), so its configuration was
+       never written, and the last clock stages stay listed as open.
    * - G3
      - A nets_rerouted goal from signal wires alone fails. The frozen check
        counts the supply nets, so M8 and M9 alone already reroute two, and
@@ -316,7 +317,9 @@ top-level testbench, and for E1 to E9 a run of the ECO's patched bench
      - One estimate before the first layout run over every planned means in
        both grades' hot corners, counting VDD and VSS and one rerun
        (``eco/grid_hotspots/README.rst``).
-     - The revision's goals check in the whole sign-off run of each grade.
+     - The revision's goals check, which passed in the 1000 MHz grade's
+       recorded run (2 nets rerouted against 3,700) and in a run of the
+       frozen and goals checks alone on the 1200 MHz grade.
    * - G4
      - DRC may never look at the new metal. The sample is drawn from the
        design name, seed and window and weighted by signal wires, so the
@@ -339,6 +342,7 @@ top-level testbench, and for E1 to E9 a run of the ECO's patched bench
      - The crossing moves into ``signoff/sat_passes_crossing.toml``, which
        both ECO configurations include, and the power-grid configuration
        includes the limits, the block settings and its grade's file.
-     - The revision's crossings and ir checks in the whole sign-off run of
-       each grade, and the per-pass saturation configuration's crossings
-       check, unchanged with the moved file.
+     - The revision's crossings and ir checks in the 1000 MHz grade's
+       recorded run (the 1200 MHz grade's recorded runs passed crossings and
+       were lost before ir finished), and the per-pass saturation
+       configuration's crossings check, unchanged with the moved file.

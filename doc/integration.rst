@@ -18,41 +18,54 @@ order, the layers, the power grid, the clock and reset scheme, the fabric
 clock and the scan chains are the same, and the two grades' LEF abstracts and
 pin lists of release 1.2 are byte for byte equal.
 
-The chip takes the views of release 1.3, the ECO revision, which adds the
-read-only register SAT_PASSES (*spinet-fft interface*, SAT_PASSES) to the
-released layouts of both grades. The ECO keeps each grade's outline, pins and
-pin order, the placement of every unchanged cell and the clock tree, and
-sign-off holds the revision to them. It changes the AHB-Lite input arcs, so
-its timing models differ from those of release 1.2. The views of the two
-revisions must not be mixed.
+The chip takes the views of release 1.4, the power-grid revision. It adds
+M8 and M9 supply straps over the logic band of both grades to the per-pass
+saturation revision of release 1.3, which added the read-only register
+SAT_PASSES (*spinet-fft interface*, SAT_PASSES) to the released layouts. Both
+ECOs keep each grade's outline, pins and pin order and the clock tree, and
+sign-off holds the revisions to them. The power-grid revision changes no cell
+and no signal wire, and its LEF abstract and pin list are byte for byte
+release 1.3's. Its timing models differ from release 1.3's by the
+capacitance that the new straps add to the wires below them. The per-pass
+saturation revision changed the AHB-Lite input arcs, so the views of
+release 1.2 must not be mixed with the later ones.
 
 .. list-table::
    :header-rows: 1
 
    * - grade
-     - views the chip takes (release 1.3)
+     - views the chip takes (release 1.4)
+     - views of release 1.3
      - views of release 1.2
    * - 1000 MHz
+     - ``views/grid_hotspots/``
      - ``views/sat_passes/``
      - ``views/``
    * - 1200 MHz
+     - ``views/grid_hotspots/1200/``
      - ``views/sat_passes/1200/``
      - ``views/1200/``
 
 Each folder holds the LEF abstract ``spinet_fft.lef``, the timing models
 ``spinet_fft.slow.lib``, ``spinet_fft.typical.lib`` and
-``spinet_fft.fast.lib``, and the pin list ``spinet_fft.pins.txt``. The ECO
-revision's views were committed from its final layouts in commit 7e98e23.
+``spinet_fft.fast.lib``, and the pin list ``spinet_fft.pins.txt``. The
+per-pass saturation revision's views were committed from its final layouts in
+commit 7e98e23, and the power-grid revision's in commit 48de566.
 Every whole sign-off run rebuilds a revision's views from its final layout
 and holds the committed copies equal to the ones just built, as the recorded
 runs of both grades on commit a124a07 did. The netlist, SPEF,
 SDC and GDS are not committed, and make builds them (see Rebuilding the views
 below).
 
-Timing and power figures below come from the ECO revision's recorded whole
-sign-off runs on commit a124a07, spinet_fft_sat_passes (1000 MHz) and
-spinet_fft_1200_sat_passes (1200 MHz), both SIGNOFF PASS. The figures of release 1.2 are kept in the run records *Timing
-models of release 1.2* and *Power and drop of release 1.2*.
+The timing figures below come from the per-pass saturation revision's
+recorded whole sign-off runs on commit a124a07, spinet_fft_sat_passes
+(1000 MHz) and spinet_fft_1200_sat_passes (1200 MHz), both SIGNOFF PASS.
+The power-grid revision's timing models give the worst arc of every port
+group within 1.5 ps of them at the slow and fast corners
+(``scripts/liberty_arcs.py`` on both revisions' views). The power and drop
+figures are the power-grid revision's (Power). The figures of release 1.2 are
+kept in the run records *Timing models of release 1.2* and *Power and drop of
+release 1.2*.
 
 Outline
 -------
@@ -533,27 +546,35 @@ limits add 1.52 mW to each SRAM's Liberty power, so a busy bank counts about
 3 mW in that pass, as the specification counts it, and an idle influence
 SRAM 1.65 mW against 0.2 mW.
 
-.. list-table:: Power and drop to plan for, release 1.3 (virus's z pass, TT)
+.. list-table:: Power and drop to plan for, release 1.4 (virus's z pass, TT)
    :header-rows: 1
 
    * - figure
      - 1000 MHz
      - 1200 MHz
    * - power, sign-off's count
-     - 59.31 mW, 27.43 mW of it in the SRAMs
-     - 68.83 mW, 29.61 mW of it in the SRAMs
+     - 59.32 mW, 27.43 mW of it in the SRAMs
+     - 68.84 mW, 29.61 mW of it in the SRAMs
    * - power, the specification's count (3 mW a busy SRAM, 0.2 mW an idle one)
-     - 56.28 mW
-     - 63.62 mW
+     - 56.29 mW
+     - 63.63 mW
    * - worst static drop, VDD (mV, % of 0.7 V, where)
-     - 9.95 (1.42%), a lane 1 delay-line register at (273.0, 2.4) um in the south pin strip
-     - 11.42 (1.63%), an input buffer at (263.9, 2.4) um in the south pin strip
+     - 8.09 (1.16%), a lane 0 delay-line register at (56.7, 2.4) um in the south pin strip
+     - 9.77 (1.40%), a clock buffer at (53.6, 15.9) um over lane 0
    * - worst static drop, VSS (mV, % of 0.7 V, where)
-     - 9.14 (1.31%), a lane 0 delay-line register at (38.7, 2.7) um in the south pin strip
-     - 11.14 (1.59%), a clock leaf buffer at (23.5, 15.1) um in the south-west corner
+     - 6.65 (0.95%), beside a clock buffer at (232.9, 27.0) um
+     - 8.19 (1.17%), beside a clock buffer at (239.2, 8.6) um over lane 1
    * - left to the chip at the block's bumps, VDD and VSS
-     - 0.98% (6.9 mV) and 1.09% (7.7 mV)
-     - 0.77% (5.4 mV) and 0.81% (5.7 mV)
+     - 1.24% (8.7 mV) and 1.45% (10.2 mV)
+     - 1.00% (7.0 mV) and 1.23% (8.6 mV)
+
+The 1000 MHz figures come from the power-grid revision's recorded whole run
+spinet_fft_grid_hotspots on commit 20a7152. The 1200 MHz grade's recorded
+runs were lost, so its drop figures come from a run of sign-off's power and
+IR checks alone on the same final DEF, and its power from the pass-by-pass
+runs (run record *Power virus against the workload, pass by pass*, Release
+1.4). In release 1.3 the worst drop was 9.95 and 9.14 mV (1000 MHz) and 11.42
+and 11.14 mV (1200 MHz) on VDD and VSS.
 
 In release 1.2 the virus's z pass drew 59.28 mW (1000 MHz) and 68.80 mW
 (1200 MHz), and the worst drop was 1.42% on VDD and 1.31% on VSS (1000 MHz),

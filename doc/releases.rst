@@ -8,6 +8,58 @@ holds the record. The RTL and the outline were frozen in commit 8e65abe,
 before release 1.0, and the testbench and its vectors are locked with the
 limits.
 
+Release 1.4
+-----------
+
+Release 1.4 is the power-grid revision of both grades, a metal-only ECO on
+the per-pass saturation revision of release 1.3. It adds M8 and M9 supply
+straps with the grid's own via arrays over the logic band, where the power
+virus's drop was highest, to clear the hot spots over the lanes' multipliers
+and the last clock stages (run record *Power-grid ECO (release 1.4)*).
+
+* ``eco/grid_hotspots/`` holds the layout scripts and their settings, in
+  stages with a database each: the added metal, the route of cut nets (none
+  were cut), and the final database with timing in both modes. ``make grid``
+  builds the revision from the grade's release 1.3 final layout. No cell is
+  added, removed, resized or moved, and the fill stays.
+* Each grade's revision has its own sign-off configuration
+  (``signoff/grid_hotspots.toml`` with a file for each grade), build folder
+  and committed views (``views/grid_hotspots/`` and
+  ``views/grid_hotspots/1200/``). The LEF and pin list equal release 1.3's.
+  The SAT_PASSES crossing moved into ``signoff/sat_passes_crossing.toml``,
+  which both ECO configurations include.
+* ``make signoff`` now builds the three revisions of a grade, checks the two
+  earlier final DEFs against the checksums their releases recorded
+  (``runs/final_def.md5``), and signs off the newest. ``REVISION`` signs off
+  an earlier one. ``make check`` also reads the new configuration and
+  compares its lock for both grades.
+* The per-pass saturation bench now catches the removal of SAT_PASSES's read
+  mask after START, in a convolution run with clk_fabric stopped, and the
+  removal of the lanes_live or ssms_live qualifier is shown equivalent from
+  the RTL (*Top-level verification*, SAT_PASSES mutations).
+* The design review gained the ECO's findings G1 to G5.
+
+The 1000 MHz grade's revision gave SIGNOFF PASS in a recorded whole run of
+``make signoff`` in a fresh clone of commit 20a7152 with an empty build
+folder. The run rebuilt the frozen and per-pass saturation revisions to the
+final DEFs that releases 1.2 and 1.3 recorded, and its rows went into
+``runs/signoff.csv`` in commit a92c19d. Setup and hold are release 1.3's
+(+29.9 and +9.0 ps), the virus's z pass draws 59.32 mW, and the worst drop
+fell from 9.95 to 8.09 mV on VDD and from 9.14 to 6.65 mV on VSS. The goals
+held: no cell added, removed, resized or moved, and 2 nets rerouted (VDD and
+VSS) against at most 3,700.
+
+The release is not complete:
+
+* The 1200 MHz grade's two recorded runs on the same commit were lost, one
+  when the disk filled and one killed for memory, after every check that ran
+  had passed. That grade's revision is not signed off, and its signed-off
+  views remain release 1.3's.
+* The release runs (``--release``) were not run on either grade.
+* The last clock stages stay above the surrounding logic at the 99th
+  percentile on both rails of both grades after three attempts (run record
+  *Power-grid ECO (release 1.4)*).
+
 Release 1.3
 -----------
 

@@ -9,7 +9,7 @@ stages. Nothing below M7 changes and no cell moves. The layout scripts are in
 
 All drop figures below come from sign-off's power and IR checks in the virus's
 z pass, its highest-power pass (see Power of every pass), with the limits'
-3.0 mW added to each SRAM. The groups are those of ``scripts/ir_map.py``: the
+1.52 mW added to each SRAM. The groups are those of ``scripts/ir_map.py``: the
 rotator multipliers of each lane, the split-scale-merge multipliers of each
 lane, the last clock stages (cells that drive register or SRAM clock pins),
 and the surrounding logic, which is every other logic cell. Worst and p99 are
@@ -80,3 +80,332 @@ south corner to its nearest bumps of the rail, which confirms the plan's
 reading. Metal at the pin alone would change only the last 1 to 2 mV. The
 rest sits in the single-cut via stacks from the rails to M5 and, in the
 south pin strip where M6 and M7 stay out, in the M5 straps.
+
+Attempts
+--------
+
+Each attempt was a layout of the metal stage on the grade's release 1.3
+final database, judged by sign-off's power and IR checks alone
+(``signoff run CONFIG --only power,ir`` on a configuration that reads the
+attempt's DEF) and ``scripts/ir_map.py``. Metal alone changes no cell and no
+signal wire, so every attempt drew the same power as release 1.3 (59.3 mW at
+1000 MHz, 68.8 mW at 1200 MHz in the z pass).
+
+#. **The hot rail in each corner.** Seven M8 straps of VSS in the south-west
+   (x up to 76 um) and of VDD in the south-east (from 224 um), one in each
+   gap between the grid's pairs, and four M9 straps of the same rail in each
+   corner up to the second bump row. The multipliers fell well below the
+   logic, but the hot spots moved to the other rail of each lane: VDD over
+   lane 0 at x = 50 to 72 um and VSS over lane 1 at x = 216 to 251 um, among
+   clock leaves.
+#. **Both rails over the whole band.** The gaps alternate between the rails
+   across the whole width, and M9 straps of both rails run over both lanes.
+   The worst drop fell most (7.90 and 6.47 mV at 1000 MHz), but the logic
+   cooled everywhere, the corners lost half of the first attempt's straps
+   and became hottest again, and lane 0's rotators on VSS (1000 MHz) and both
+   lanes' rotators (1200 MHz) rose above the logic's 99th percentile.
+#. **Kept: the hot rail's corner, alternating gaps between, M9 over both
+   lanes.** The corners keep the first attempt's M8 for their hot rail, the
+   gaps in between alternate, and the second attempt's M9 straps stay. The
+   straps are listed in ``eco/grid_hotspots/README.rst``.
+
+.. list-table:: Hot-spot groups by attempt, virus z pass (mV)
+   :header-rows: 1
+
+   * - layout
+     - surrounding logic worst, VDD / VSS
+     - VDD p99, clock stages / logic
+     - VSS p99, clock stages / logic
+     - other group figures above the logic
+     - hot bins a group dominates, VDD / VSS
+   * - 1000 MHz, release 1.3
+     - 9.95 / 9.14
+     - 8.49 / 8.41
+     - 8.47 / 8.10
+     - lane 0 rotators VSS p99
+     - 0 / 3
+   * - 1000 MHz, attempt 1
+     - 8.90 / 7.57
+     - 7.94 / 7.59
+     - 6.80 / 6.53
+     - none
+     - 0 / 2
+   * - 1000 MHz, attempt 2
+     - 7.90 / 6.47
+     - 6.42 / 6.40
+     - 5.81 / 5.44
+     - lane 0 rotators VSS p99
+     - 0 / 0
+   * - 1000 MHz, attempt 3 (kept)
+     - 8.09 / 6.66
+     - 7.12 / 6.75
+     - 6.00 / 5.55
+     - none
+     - 0 / 4
+   * - 1200 MHz, release 1.3
+     - 11.42 / 10.85
+     - 9.99 / 9.81
+     - 10.35 / 9.84
+     - lane 0 rotators VSS p99, lane 1 rotators VDD p99, clock stages VSS worst
+     - 1 / 7
+   * - 1200 MHz, attempt 1
+     - 10.70 / 9.52
+     - 9.60 / 9.13
+     - 8.84 / 8.37
+     - none
+     - 0 / 2
+   * - 1200 MHz, attempt 2
+     - 9.00 / 7.40
+     - 7.85 / 7.40
+     - 7.06 / 6.57
+     - lane 0 rotators VSS p99, lane 1 rotators VDD p99, clock stages VSS worst
+     - 0 / 6
+   * - 1200 MHz, attempt 3 (kept)
+     - 9.77 / 8.19
+     - 8.62 / 8.13
+     - 7.73 / 7.09
+     - none
+     - 0 / 4
+
+The full table of the groups, before and after, is below (Before and after).
+A "hot bin" is one of the ten hottest 2 um bins of a rail, and a group
+dominates it when its cells draw most of the bin's logic power.
+
+What stays above the logic
+--------------------------
+
+Every multiplier group now lies below the surrounding logic at the worst pin
+and at the 99th percentile, on both rails of both grades, and so does the
+last clock stages' worst pin. The last clock stages stay above the logic at
+the 99th percentile in all three attempts, and clock leaves still dominate
+some of the ten hottest VSS bins:
+
+.. list-table:: Last clock stages, best figure of the three attempts (mV above the logic's p99)
+   :header-rows: 1
+
+   * - grade
+     - VDD
+     - VSS
+     - hot VSS bins led by leaves
+   * - 1000 MHz
+     - 0.02 (attempt 2)
+     - 0.27 (attempt 1)
+     - 0 (attempt 2)
+   * - 1200 MHz
+     - 0.45 (attempt 2)
+     - 0.47 (attempt 1)
+     - 2 (attempt 1)
+
+No single attempt holds all of these. Attempt 3 is kept because it clears
+every multiplier group on both grades and has the lowest drop of the
+attempts that do, 14 to 27% below release 1.3 on each rail. Its clock stages
+lie 0.37 and 0.45 mV (1000 MHz) and 0.49 and 0.64 mV (1200 MHz) above the
+logic's 99th percentile on VDD and VSS.
+
+The hottest leaves of attempt 3 sit where the new metal is densest: at
+1000 MHz on VDD at (57 to 63, 12 to 18) um, beside the new VDD M9 straps at
+56.6 and 62.6 um, and at 1200 MHz on VSS at (238 to 249, 12 to 15) um,
+between those at 236.6, 242.6 and 248.6 um. Each draws 10 to 12 uW. The
+split of attempt 3's 1200 MHz VSS network puts 6.34 of the 7.93 mV of the
+hottest leaf, clkbuf_leaf_73 at (238.7, 15.1) um, at its nearest M9 node and
+1.10 mV in its via stacks from the rails to M5, against 0.94 mV in those of a
+filler 6.5 um south of it. The leaves lie in the lanes, which draw the most
+current per area of the block, so the regional part is still the larger one,
+and more M8 and M9 lowers the leaves and the logic around them together. The
+surrounding logic's 99th percentile spans the whole block and falls with
+them, as the second attempt showed. The local part, a leaf's own current
+through its rail and single-cut via stacks, is out of reach of M8 and M9.
+The next means, two-cut stacks from the rails to M5 beside the leaves and the
+fallback that moves the leaves out of the hot bins, were not tried in this
+release, and the 99th percentile of the last clock stages stays open on both
+rails of both grades.
+
+Metal added
+-----------
+
+The kept layout adds, on each grade, 7 M8 and 8 M9 straps of VDD and 7 M8
+and 9 M9 straps of VSS, with 195 M7 to M8 and 105 M8 to M9 via arrays on each
+rail. Both grades have the same grid, so the same 631 shapes go in, as the
+metal stage's lists ``1_metal_shapes.txt`` of both grades show.
+
+.. image:: eco_grid_hotspots_metal.png
+   :width: 700
+
+(``scripts/grid_picture.py`` on the final DEF of the 1000 MHz grade, south
+band of the die. Pale straps are the grid's, full-colour straps are added.)
+
+The metal stage stops on a strap too close to another rail. Moved onto the
+VDD pair at y = 14.1 um on purpose, a VSS strap at y = 15.0 um stopped it::
+
+   Error: metal.tcl, 86 metal: new VSS M8 strap 2160 14200 337820 15800 comes within 1.0 um of VDD at 5938 13300 335882 14900
+
+No signal net is cut, so the route stage passed the database through, and the
+finish stage's check of the routed database found no violation on either
+grade. The final DEFs are byte for byte those of the attempt runs (md5
+e5636765... at 1000 MHz and 708e0123... at 1200 MHz).
+
+Before and after
+----------------
+
+"Before" is release 1.3's recorded run of each grade and "after" the
+recorded run of release 1.4 on commit 20a7152 (1000 MHz), both judged by
+``scripts/ir_map.py`` and tabled by ``scripts/hotspot_table.py``. "(above)"
+marks a group figure higher than the surrounding logic's.
+
+.. list-table::
+   :header-rows: 1
+
+The 1200 MHz grade's "after" comes from the kept attempt's run on the same
+final DEF (md5 708e0123...), because its recorded runs were lost (What
+failed). The lost run's drop solver gave the same worst VDD drop, 9.77 mV,
+before the run was killed.
+
+Drop maps of release 1.3 are those of release 1.2, ``virus_ir_VDD.png``,
+``virus_ir_VSS.png``, ``virus_ir_1200_VDD.png`` and ``virus_ir_1200_VSS.png``,
+since release 1.3 changed neither the drop nor the grid. Those of release 1.4
+follow (``scripts/ir_map.py`` on the recorded runs).
+
+.. image:: eco_grid_hotspots_1000_VDD.png
+   :width: 700
+
+.. image:: eco_grid_hotspots_1000_VSS.png
+   :width: 700
+
+.. image:: eco_grid_hotspots_1200_VDD.png
+   :width: 700
+
+.. image:: eco_grid_hotspots_1200_VSS.png
+   :width: 700
+
+Sign-off
+--------
+
+The recorded run of the 1000 MHz grade ran ``make signoff`` with
+``SIGNOFF_FLAGS="--record -j 6"`` in a fresh clone of commit 20a7152 with an
+empty build folder. It rebuilt the frozen and per-pass saturation revisions,
+whose final DEFs matched ``runs/final_def.md5``, built the power-grid
+revision (final DEF md5 e5636765..., as in development), and gave::
+
+   PASS  frozen       6 of 6 items passed, 868 s
+   PASS  ir           2 of 2 items passed, 3571 s
+   PASS  drc          3 of 3 items passed, 5212 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS spinet_fft_grid_hotspots: 30 passed; not applicable: antenna, levels, faults, record
+
+Its rows went into ``runs/signoff.csv`` in commit a92c19d, and the own checks
+(scan flush of 17 chains with 12,327 flops, four-state power-up on RTL and
+netlist, targets) passed on the same layout.
+
+.. list-table:: Release 1.3 against release 1.4, 1000 MHz
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - release 1.3 (spinet_fft_sat_passes)
+     - release 1.4 (spinet_fft_grid_hotspots)
+   * - setup WNS at SS, func
+     - 0 or more
+     - +29.9 ps
+     - +29.9 ps
+   * - hold WNS at FF, func and shift
+     - 0 or more
+     - +9.0 ps
+     - +9.0 ps
+   * - virus power in the z pass
+     -
+     - 59.31 mW
+     - 59.32 mW
+   * - worst static drop, VDD / VSS
+     - 16.8 mV (2.4%)
+     - 9.95 / 9.14 mV
+     - 8.09 / 6.65 mV
+   * - cells added, removed, resized, moved
+     - 0 each
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 3,700
+     -
+     - 2 (VDD and VSS)
+   * - frozen: netlist, base layers, pins, pin order, outline, clock tree
+     - no change
+     -
+     - no change in any
+
+The flow's own timing at the finish stage gave +24.9 ps setup and +9.2 ps
+hold at 1000 MHz, and +27.0 and +8.8 ps at 1200 MHz, on its own extraction.
+
+The 1200 MHz grade's recorded runs both ended early (What failed). The second
+passed 21 checks before it was killed, bench, equiv, crossings, frozen, lvs,
+gatesim, power, electrical, slack (42 of 42) and corners among them, and its
+drop solver had written the VDD result (9.77 mV) when it stopped, and a run of the rebuilt,
+lock, frozen and goals checks alone on the development build passed frozen
+with 0 cells added, removed, resized or moved and 2 nets rerouted. The
+grade's revision is not signed off in release 1.4.
+
+DRC of the new metal
+--------------------
+
+Sign-off's DRC deck checks a sample of 170 of the die's 850 windows, drawn
+from the run's name, the seed and the window and weighted by signal wires.
+The new metal touches 306 windows, the whole south band of the die below
+y = 88 um. ``scripts/drc_windows.py --changed`` maps them against the
+windows that the recorded runs checked:
+
+.. code-block:: text
+
+   python3 scripts/drc_windows.py RUN --changed build/grid/flow/1_metal_shapes.txt --map
+   spinet_fft_grid_hotspots: pass, 170 windows, 0 violations, 174455 stock markers, 170 windows not in the runs before
+   changed: 306 windows hold added shapes, 137 of them checked, 169 unchecked
+
+   ..0.........................0.....
+   ...................0..............
+   .............0....................
+   ..................................
+   .............0....................
+   ..................................
+   .....0............................
+   ......................0........0..
+   .......................0..........
+   ..........................0.......
+   0.0..0............................
+   0.0...............................
+   0.......................0....00...
+   00.0......0........0....0.........
+   .00.........0..........0..........
+   0.0..........0...0................
+   x0xxxxxxxxxxxxxxxxxxxxx0xxxxxxxxxx
+   00xxx00x0xx00xxx0x00xxxx0xxxx0xxxx
+   xx00x0x000x000xx00000000x000x0xxxx
+   00000x0x0xxx0xxx0x00xx0x0000000xxx
+   000x0x00000000xx000x0x0xxx00000xxx
+   0x0000x0x00x0000xx00x00xxxx0000xxx
+   xxx0000xx0xx0000x00xxxxx0000x0xxxx
+   xxx0xx0x0xx000x00x0x00x00x00xx0xxx
+   xxxx0x0xx0xxx0xxxxxxx00xx00x0xxxxx
+
+The map is the 1000 MHz run's, north up, with 0 for a checked window and x for
+a changed window left unchecked. The recorded run found no violation in its
+170 windows, 137 of them among the 306 changed ones. The stock markers, which
+the deck does not judge, rose from 148,351 to 174,455 with the new via arrays.
+The 1200 MHz grade's drc check did not finish in either of its runs.
+
+Drc-only runs with seed 2 on both grades were started beside the recorded
+runs and stopped when the machine ran short of memory (What failed). They
+were not run again, so the changed windows that the default samples skip
+stay unchecked. New shapes copy the grid's widths, spacings and via arrays,
+which the deck has passed elsewhere on this block since release 1.1.
+
+What failed
+-----------
+
+* The first pair of recorded runs on commit 20a7152 was lost. The 1000 MHz
+  run was killed by the kernel when the machine ran out of memory (two whole
+  runs, four power-pass windows and two drc-only runs side by side), 27
+  minutes in. The 1200 MHz run then stopped in its drc check when the disk
+  filled with the power-pass runs' copies of the layout, after every other
+  check had passed. The power-pass windows that were running stopped too and
+  were run again. Both recorded runs were then started again from fresh
+  clones, with no more than three power-pass windows beside them.
+* The drc-only seeds were stopped for the same reason and not run again.
+* The release runs were not run (README, Open).

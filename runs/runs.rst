@@ -165,6 +165,22 @@ core.
      - 0
      - 8,977, 53.6%
      - ``eco_sat_passes.rst``
+   * - release 1.4, power-grid revision of the default grade
+     - whole sign-off, PASS (recorded)
+     - +29.9, 0
+     - +9.0
+     - 0
+     - 0
+     - 8,724, 53.3%
+     - ``eco_grid_hotspots.rst``
+   * - release 1.4, power-grid revision of the 1200 MHz grade
+     - whole sign-off lost twice before its end; the flow's own figures
+     - +27.0 (833 ps)
+     - +8.8
+     - 0
+     - 0
+     - 8,977, 53.6%
+     - ``eco_grid_hotspots.rst``
 
 The first three rows were placed from the RTL before the deeper lane and
 split-scale-merge pipelines, the others from the RTL with them.
@@ -177,4 +193,6 @@ release 1.1 layout by group. ``speed_grade_1200.rst`` follows the 1200 MHz
 grade from placement to sign-off, and ``grades.rst`` sets the two grades side
 by side from their whole sign-off runs. ``eco_sat_passes.rst`` records the
 functional ECO of release 1.3 on both grades' layouts, from its size against
-its goals to its sign-off.
+its goals to its sign-off, and ``eco_grid_hotspots.rst`` the power-grid ECO
+of release 1.4, from the drop split by layer through its three attempts to
+its sign-off.
