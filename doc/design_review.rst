@@ -317,9 +317,8 @@ top-level testbench, and for E1 to E9 a run of the ECO's patched bench
      - One estimate before the first layout run over every planned means in
        both grades' hot corners, counting VDD and VSS and one rerun
        (``eco/grid_hotspots/README.rst``).
-     - The revision's goals check, which passed in the 1000 MHz grade's
-       recorded run (2 nets rerouted against 3,700) and in a run of the
-       frozen and goals checks alone on the 1200 MHz grade.
+     - The revision's goals check, which passed in both grades' recorded
+       and release runs (2 nets rerouted against 3,700 and 4,130).
    * - G4
      - DRC may never look at the new metal. The sample is drawn from the
        design name, seed and window and weighted by signal wires, so the
@@ -342,7 +341,6 @@ top-level testbench, and for E1 to E9 a run of the ECO's patched bench
      - The crossing moves into ``signoff/sat_passes_crossing.toml``, which
        both ECO configurations include, and the power-grid configuration
        includes the limits, the block settings and its grade's file.
-     - The revision's crossings and ir checks in the 1000 MHz grade's
-       recorded run (the 1200 MHz grade's recorded runs passed crossings and
-       were lost before ir finished), and the per-pass saturation
-       configuration's crossings check, unchanged with the moved file.
+     - The revision's crossings and ir checks in both grades' recorded and
+       release runs, and the per-pass saturation configuration's crossings
+       check, unchanged with the moved file.

@@ -53,7 +53,9 @@ per-pass saturation revision's views were committed from its final layouts in
 commit 7e98e23, and the power-grid revision's in commit 48de566.
 Every whole sign-off run rebuilds a revision's views from its final layout
 and holds the committed copies equal to the ones just built, as the recorded
-runs of both grades on commit a124a07 did. The netlist, SPEF,
+runs of both grades on commit a124a07 did for release 1.3, and the recorded
+runs (commits 20a7152 and 985ad1f) and release runs (commit bf1a615) of both
+grades did for release 1.4. The netlist, SPEF,
 SDC and GDS are not committed, and make builds them (see Rebuilding the views
 below).
 
@@ -568,12 +570,10 @@ SRAM 1.65 mW against 0.2 mW.
      - 1.24% (8.7 mV) and 1.45% (10.2 mV)
      - 1.00% (7.0 mV) and 1.23% (8.6 mV)
 
-The 1000 MHz figures come from the power-grid revision's recorded whole run
-spinet_fft_grid_hotspots on commit 20a7152. The 1200 MHz grade's recorded
-runs were lost, so its drop figures come from a run of sign-off's power and
-IR checks alone on the same final DEF, and its power from the pass-by-pass
-runs (run record *Power virus against the workload, pass by pass*, Release
-1.4). In release 1.3 the worst drop was 9.95 and 9.14 mV (1000 MHz) and 11.42
+The figures come from the power-grid revision's recorded whole runs,
+spinet_fft_grid_hotspots on commit 20a7152 and spinet_fft_1200_grid_hotspots
+on commit 985ad1f. The release runs of both grades on commit bf1a615 gave
+the same figures (the 1000 MHz VSS drop, 0.951%, printed as 6.66 mV). In release 1.3 the worst drop was 9.95 and 9.14 mV (1000 MHz) and 11.42
 and 11.14 mV (1200 MHz) on VDD and VSS.
 
 In release 1.2 the virus's z pass drew 59.28 mW (1000 MHz) and 68.80 mW
@@ -709,9 +709,16 @@ content of its inputs changes. Every target takes ``GRADE=1200`` for the
    * - what
      - command
      - output (1000 MHz)
-   * - LEF abstract, timing models and pin list of release 1.3, as handed off
+   * - LEF abstract, timing models and pin list of release 1.4, as handed off
      - none, committed
-     - ``views/sat_passes/``
+     - ``views/grid_hotspots/``
+   * - final layout of release 1.4 (DEF, database, netlist, chain file, GDS)
+       and its views
+     - ``make grid``
+     - ``build/grid/final/spinet_fft.*``, ``build/grid/views/``
+   * - committed views of release 1.4 from the ones just built
+     - ``make grid-views-commit``
+     - ``views/grid_hotspots/``
    * - final layout of release 1.3 (DEF, database, netlist, chain file, GDS)
      - ``make eco``
      - ``build/eco/final/spinet_fft.*``, ``spinet_fft_chains.txt``
@@ -725,14 +732,18 @@ content of its inputs changes. Every target takes ``GRADE=1200`` for the
    * - final layout and views of release 1.2
      - ``make finish gds views``
      - ``build/flow/final/``, ``build/views/``
-   * - both revisions signed off, with the project's own checks
-     - ``make signoff``
-     - ``build/signoff/spinet_fft_sat_passes/``, ``build/signoff/spinet_fft/``
+   * - release 1.4 signed off, the earlier final DEFs checked against their
+       recorded checksums, and the project's own checks
+     - ``make signoff`` (``REVISION=sat_passes`` or ``frozen`` for an
+       earlier revision)
+     - ``build/signoff/spinet_fft_grid_hotspots/``
    * - arc tables
      - ``python3 scripts/liberty_arcs.py`` on the timing models
      - standard output
 
-``make signoff`` builds both revisions of the grade, runs a whole sign-off of
-each and then the project's own checks on both layouts. Sign-off fails if the
-views just built differ from the committed ones, and ``make eco-views-commit``
-then brings ``views/sat_passes/`` up to date.
+``make signoff`` builds the three revisions of the grade, checks that the
+final DEFs of the frozen and per-pass saturation revisions have the checksums
+that their releases recorded, runs a whole sign-off of the power-grid
+revision and then the project's own checks on its layout. Sign-off fails if
+the views just built differ from the committed ones, and ``make
+grid-views-commit`` then brings ``views/grid_hotspots/`` up to date.

@@ -49,16 +49,28 @@ fell from 9.95 to 8.09 mV on VDD and from 9.14 to 6.65 mV on VSS. The goals
 held: no cell added, removed, resized or moved, and 2 nets rerouted (VDD and
 VSS) against at most 3,700.
 
-The release is not complete:
+The 1200 MHz grade's revision gave SIGNOFF PASS in a recorded whole run of
+``make signoff GRADE=1200`` in a fresh clone of commit 985ad1f, after two
+recorded runs on commit 20a7152 were lost, one when the disk filled and one
+killed for memory. It too rebuilt the earlier revisions to their recorded
+final DEFs, and its rows went into ``runs/signoff.csv`` in commit bf1a615.
+Setup and hold are release 1.3's (+31.0 ps at 833 ps and +8.8 ps), the
+virus's z pass draws 68.84 mW, and the worst drop fell from 11.42 to
+9.77 mV on VDD and from 11.14 to 8.19 mV on VSS. The goals held with 2 nets
+rerouted against at most 4,130.
 
-* The 1200 MHz grade's two recorded runs on the same commit were lost, one
-  when the disk filled and one killed for memory, after every check that ran
-  had passed. That grade's revision is not signed off, and its signed-off
-  views remain release 1.3's.
-* The release runs (``--release``) were not run on either grade.
+The release runs (``--release``, own output folders) on commit bf1a615 gave
+SIGNOFF PASS on both grades with the same figures, 31 checks passed, the
+record among them.
+
+Left open in this release:
+
 * The last clock stages stay above the surrounding logic at the 99th
   percentile on both rails of both grades after three attempts (run record
-  *Power-grid ECO (release 1.4)*).
+  *Power-grid ECO (release 1.4)*). The fallback that moves them was not
+  tried.
+* DRC of the new metal rests on samples: the default one and drc-only seeds
+  (run record *Power-grid ECO (release 1.4)*, DRC of the new metal).
 
 Release 1.3
 -----------

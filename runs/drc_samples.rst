@@ -7,8 +7,8 @@ run. The windows are the die cut into 34 by 25, a little under 10 um each.
 Release 1.1
 -----------
 
-On the release 1.1 layout (the one that commit f39e94a builds) we ran the
-drc check alone with five further seeds, each with its own output folder, on
+On the release 1.1 layout (the one that commit f39e94a builds) the
+drc check ran alone with five further seeds, each with its own output folder, on
 a copy of the final DEF and GDS whose COMPONENTS to NETS sections have the
 same checksum as the release clone's:
 
@@ -108,7 +108,7 @@ with many shapes. Each seed took about 135 to 140 of its 170 windows from the
 bottom eight rows (the pin strip and the logic band), most of which the first
 three samples had already covered, and about 30 from the 600 windows over
 the macros and the channels. At that rate 95% would take about 45 seeds, and
-each seed cost about 4 core-hours here, so we stopped at five. The windows
+each seed cost about 4 core-hours here, so the draws stopped at five. The windows
 left unchecked lie mostly over the macros and in the channels, where the
 layout holds the macros' LEF pins, the M5 to M9 grid and the channel rows,
 and a few at the west and east ends of the logic band. They remain unchecked.
@@ -116,7 +116,7 @@ and a few at the west and east ends of the logic band. They remain unchecked.
 Release 1.0
 -----------
 
-On the final layout (commit c429322) we ran the drc check
+On the final layout (commit c429322) the drc check ran
 alone with two further seeds, each with its own output folder, so that more
 of the die is covered:
 

@@ -247,18 +247,181 @@ e5636765... at 1000 MHz and 708e0123... at 1200 MHz).
 Before and after
 ----------------
 
-"Before" is release 1.3's recorded run of each grade and "after" the
-recorded run of release 1.4 on commit 20a7152 (1000 MHz), both judged by
+"Before" is a run of sign-off's power and IR checks (``--only power,ir``)
+of the per-pass saturation configuration on release 1.3's final DEF of each
+grade, which gave that release's recorded worst drops (9.95 / 9.14 mV and
+11.4 / 11.1 mV). "After" is release 1.4's release run (1000 MHz) and
+recorded run (1200 MHz) on bf1a615 and 985ad1f. All four are judged by
 ``scripts/ir_map.py`` and tabled by ``scripts/hotspot_table.py``. "(above)"
 marks a group figure higher than the surrounding logic's.
 
 .. list-table::
    :header-rows: 1
 
-The 1200 MHz grade's "after" comes from the kept attempt's run on the same
-final DEF (md5 708e0123...), because its recorded runs were lost (What
-failed). The lost run's drop solver gave the same worst VDD drop, 9.77 mV,
-before the run was killed.
+   * - layout
+     - group
+     - VDD worst
+     - VDD p99
+     - VSS worst
+     - VSS p99
+   * - 1000 MHz, release 1.3
+     - g_lane[0].u_lane rotator multipliers
+     - 7.02
+     - 6.26
+     - 8.85
+     - 8.47 (above)
+   * - 1000 MHz, release 1.3
+     - g_lane[1].u_lane rotator multipliers
+     - 8.53
+     - 8.09
+     - 5.09
+     - 4.79
+   * - 1000 MHz, release 1.3
+     - g_lane[0].u_ssm multipliers
+     - 5.74
+     - 5.09
+     - 4.20
+     - 3.82
+   * - 1000 MHz, release 1.3
+     - g_lane[1].u_ssm multipliers
+     - 5.38
+     - 4.70
+     - 4.50
+     - 4.07
+   * - 1000 MHz, release 1.3
+     - last clock stages
+     - 8.72
+     - 8.49 (above)
+     - 8.89
+     - 8.47 (above)
+   * - 1000 MHz, release 1.3
+     - surrounding logic
+     - 9.95
+     - 8.41
+     - 9.14
+     - 8.10
+   * - 1000 MHz, release 1.4
+     - g_lane[0].u_lane rotator multipliers
+     - 6.96
+     - 6.19
+     - 5.32
+     - 4.95
+   * - 1000 MHz, release 1.4
+     - g_lane[1].u_lane rotator multipliers
+     - 5.30
+     - 4.79
+     - 5.00
+     - 4.68
+   * - 1000 MHz, release 1.4
+     - g_lane[0].u_ssm multipliers
+     - 5.09
+     - 4.33
+     - 2.84
+     - 2.53
+   * - 1000 MHz, release 1.4
+     - g_lane[1].u_ssm multipliers
+     - 4.18
+     - 3.56
+     - 3.43
+     - 3.05
+   * - 1000 MHz, release 1.4
+     - last clock stages
+     - 7.46
+     - 7.12 (above)
+     - 6.21
+     - 6.00 (above)
+   * - 1000 MHz, release 1.4
+     - surrounding logic
+     - 8.09
+     - 6.75
+     - 6.66
+     - 5.55
+   * - 1200 MHz, release 1.3
+     - g_lane[0].u_lane rotator multipliers
+     - 9.11
+     - 7.89
+     - 10.80
+     - 10.37 (above)
+   * - 1200 MHz, release 1.3
+     - g_lane[1].u_lane rotator multipliers
+     - 10.84
+     - 10.23 (above)
+     - 5.96
+     - 5.63
+   * - 1200 MHz, release 1.3
+     - g_lane[0].u_ssm multipliers
+     - 7.16
+     - 6.18
+     - 6.13
+     - 4.71
+   * - 1200 MHz, release 1.3
+     - g_lane[1].u_ssm multipliers
+     - 5.62
+     - 5.26
+     - 4.24
+     - 3.51
+   * - 1200 MHz, release 1.3
+     - last clock stages
+     - 10.90
+     - 9.99 (above)
+     - 11.14 (above)
+     - 10.35 (above)
+   * - 1200 MHz, release 1.3
+     - surrounding logic
+     - 11.42
+     - 9.81
+     - 10.85
+     - 9.84
+   * - 1200 MHz, release 1.4
+     - g_lane[0].u_lane rotator multipliers
+     - 9.07
+     - 7.80
+     - 6.47
+     - 6.03
+   * - 1200 MHz, release 1.4
+     - g_lane[1].u_lane rotator multipliers
+     - 6.98
+     - 6.45
+     - 5.82
+     - 5.46
+   * - 1200 MHz, release 1.4
+     - g_lane[0].u_ssm multipliers
+     - 6.38
+     - 5.37
+     - 4.42
+     - 3.06
+   * - 1200 MHz, release 1.4
+     - g_lane[1].u_ssm multipliers
+     - 4.51
+     - 4.14
+     - 3.75
+     - 2.86
+   * - 1200 MHz, release 1.4
+     - last clock stages
+     - 9.05
+     - 8.62 (above)
+     - 7.93
+     - 7.73 (above)
+   * - 1200 MHz, release 1.4
+     - surrounding logic
+     - 9.77
+     - 8.13
+     - 8.19
+     - 7.09
+
+The script's summary of the same runs:
+
+.. code-block:: text
+
+   1000 MHz, release 1.3: 3 group figures above the surrounding logic (g_lane[0].u_lane rotator multipliers VSS p99; last clock stages VDD p99; last clock stages VSS p99); hot bins dominated by a group: VDD 0 , VSS 3 5:rotator_multiplier 7:clock_leaf 9:rotator_multiplier
+   1000 MHz, release 1.4: 2 group figures above the surrounding logic (last clock stages VDD p99; last clock stages VSS p99); hot bins dominated by a group: VDD 0 , VSS 4 2:clock_leaf 6:clock_leaf 7:clock_leaf 9:clock_leaf
+   1200 MHz, release 1.3: 5 group figures above the surrounding logic (g_lane[0].u_lane rotator multipliers VSS p99; g_lane[1].u_lane rotator multipliers VDD p99; last clock stages VDD p99; last clock stages VSS worst; last clock stages VSS p99); hot bins dominated by a group: VDD 1 10:clock_leaf, VSS 7 1:clock_leaf 2:rotator_multiplier 3:clock_leaf 5:clock_leaf 6:clock_leaf 7:clock_leaf 8:rotator_multiplier
+   1200 MHz, release 1.4: 2 group figures above the surrounding logic (last clock stages VDD p99; last clock stages VSS p99); hot bins dominated by a group: VDD 0 , VSS 3 5:clock_leaf 8:clock_leaf 9:clock_leaf
+
+The 1200 MHz recorded run counts three hot VSS bins led by clock leaves where
+the kept attempt's run on the same final DEF counted four (attempts table
+above); the two runs' drop figures are equal, and the difference in the bin
+count was not traced.
 
 Drop maps of release 1.3 are those of release 1.2, ``virus_ir_VDD.png``,
 ``virus_ir_VSS.png``, ``virus_ir_1200_VDD.png`` and ``virus_ir_1200_VSS.png``,
@@ -333,15 +496,77 @@ netlist, targets) passed on the same layout.
      - no change in any
 
 The flow's own timing at the finish stage gave +24.9 ps setup and +9.2 ps
-hold at 1000 MHz, and +27.0 and +8.8 ps at 1200 MHz, on its own extraction.
+hold at 1000 MHz, and +27.0 and +8.8 ps at 1200 MHz, on its own extraction;
+sign-off's figures are in the tables.
 
-The 1200 MHz grade's recorded runs both ended early (What failed). The second
-passed 21 checks before it was killed, bench, equiv, crossings, frozen, lvs,
-gatesim, power, electrical, slack (42 of 42) and corners among them, and its
-drop solver had written the VDD result (9.77 mV) when it stopped, and a run of the rebuilt,
-lock, frozen and goals checks alone on the development build passed frozen
-with 0 cells added, removed, resized or moved and 2 nets rerouted. The
-grade's revision is not signed off in release 1.4.
+The 1200 MHz grade's first two recorded runs, on commit 20a7152, both ended
+early (What failed). Its third, ``make signoff GRADE=1200`` with
+``SIGNOFF_FLAGS="--record -j 6"`` in a fresh clone of commit 985ad1f with
+an empty build folder, rebuilt the frozen and per-pass saturation revisions,
+whose final DEFs matched ``runs/final_def.md5``, built the power-grid
+revision (final DEF md5 708e0123..., as in development), and gave::
+
+   PASS  frozen       6 of 6 items passed, 292 s
+   PASS  ir           2 of 2 items passed, 1407 s
+   PASS  drc          3 of 3 items passed, 1904 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS spinet_fft_1200_grid_hotspots: 30 passed; not applicable: antenna, levels, faults, record
+
+The whole ``make signoff`` took 2,358 s. Its rows went into
+``runs/signoff.csv`` in commit bf1a615, and the own checks passed on the
+same layout. Commits between 20a7152 and 985ad1f change documents, records
+and a picture script (``scripts/grid_picture.py``), none of which a build or
+sign-off step reads.
+
+.. list-table:: Release 1.3 against release 1.4, 1200 MHz
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - release 1.3 (spinet_fft_1200_sat_passes)
+     - release 1.4 (spinet_fft_1200_grid_hotspots)
+   * - setup WNS at SS, func
+     - 0 or more at 833 ps
+     - +31.0 ps
+     - +31.0 ps
+   * - hold WNS at FF, func and shift
+     - 0 or more
+     - +8.8 ps
+     - +8.8 ps
+   * - virus power in the z pass
+     -
+     - 68.83 mW
+     - 68.84 mW
+   * - worst static drop, VDD / VSS
+     - 16.8 mV (2.4%)
+     - 11.42 / 11.14 mV
+     - 9.77 / 8.19 mV
+   * - cells added, removed, resized, moved
+     - 0 each
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 4,130
+     -
+     - 2 (VDD and VSS)
+   * - frozen: netlist, base layers, pins, pin order, outline, clock tree
+     - no change
+     -
+     - no change in any
+
+The release runs, ``signoff run signoff/grid_hotspots.toml -D grade=G
+--release -j 6`` through ``make grid-signoff`` with its own output folder,
+ran on commit bf1a615 on the same final DEFs, the 1000 MHz one in a working
+tree built by ``make grid`` and the 1200 MHz one in the recorded run's clone
+moved to bf1a615::
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS spinet_fft_grid_hotspots: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS spinet_fft_1200_grid_hotspots: 31 passed; not applicable: antenna, levels, faults
+
+They took 2,305 s and 2,182 s, and printed the recorded figures (setup
++29.9 and +31.0 ps, hold +9.0 and +8.8 ps, 59.32 and 68.84 mW).
 
 DRC of the new metal
 --------------------
@@ -390,11 +615,109 @@ a changed window left unchecked. The recorded run found no violation in its
 the deck does not judge, rose from 148,351 to 174,455 with the new via arrays.
 The 1200 MHz grade's drc check did not finish in either of its runs.
 
-Drc-only runs with seed 2 on both grades were started beside the recorded
-runs and stopped when the machine ran short of memory (What failed). They
-were not run again, so the changed windows that the default samples skip
-stay unchecked. New shapes copy the grid's widths, spacings and via arrays,
-which the deck has passed elsewhere on this block since release 1.1.
+Drc-only runs with seeds 2 to 6 (``signoff run signoff/grid_hotspots.toml
+-D grade=G --only drc --seed N -j 2``, each with its own output folder, 40 to
+48 minutes each) ran on both grades' final layouts beside the release runs.
+Each checked 170 windows and found 0 violations. With the default sample
+(the 1000 MHz release run and the 1200 MHz recorded run), ``scripts/drc_windows.py
+RUN SEED2 ... SEED6 --changed 1_metal_shapes.txt --map`` counts:
+
+.. list-table:: Windows that hold new metal, checked by the samples
+   :header-rows: 1
+
+   * - grade
+     - windows checked, all runs
+     - changed windows checked
+     - first checked by the default sample, then seeds 2 to 6
+     - changed windows unchecked
+   * - 1000 MHz
+     - 378 of 850 (44.5%)
+     - 251 of 306
+     - 137, 54, 28, 17, 7, 8
+     - 55
+   * - 1200 MHz
+     - 367 of 850 (43.2%)
+     - 248 of 306
+     - 137, 60, 24, 15, 7, 5
+     - 58
+
+The maps, north up, mark each window by the first run that checked it (0 for
+the default sample, 1 to 5 for seeds 2 to 6), x for a changed window that no
+run checked, and a dot for an unchanged window that no run checked.
+
+1000 MHz:
+
+.. code-block:: text
+
+   ..01.5..............3..1....0.....
+   .....5..........4..02.....5.....5.
+   ......1......0..2.................
+   115..2.3...5.....5.3............1.
+   .....2.1.....0...22.........1.....
+   3.........1.....3.2...3...........
+   4....0.....4.....2......5.........
+   .4....2...1.4....4....0........0..
+   .....1....1..2........50..3.......
+   ....23....5.....45........0.......
+   020..0.5..11.....3............1...
+   02013..2.....5..313...21......5...
+   03...3......2......34...031..00...
+   0040......0.1...5..0..430.........
+   300.4..1....0...1......02.1.534...
+   010.3........0...0.45..2.1...5....
+   101xx15xxxxx5xx1x3x1xxx02xxxx41x3x
+   0011x00x0x200122010011140535x01xxx
+   2100102000400011000000001000x015xx
+   0000010203320111020023010000000xxx
+   000102000000002100010301x100000x5x
+   03000010300100001100100x1150000xxx
+   3x200003201200002001123x0000105x4x
+   xx30120102100010010200100300110x2x
+   xx31020x201130314122400x2002024xxx
+
+1200 MHz:
+
+.. code-block:: text
+
+   ..01.5..............3..1....0.....
+   .....5...........4.02.....5.....5.
+   ......1......0..2.................
+   .15..2.3...5.....5.3............1.
+   .....2.......0...22.........1.....
+   3.........1.....3.....3...........
+   4....0...........2......5.........
+   .4....2...1.4....4....0........0..
+   ..........1..2........50..3.......
+   0...23....5.....4.........0.......
+   000....5..11.....3............1...
+   00113..2.....5..3.3...21......5...
+   12...3......2......34...031..00...
+   0040......0.1...5..0..430....0....
+   300.4..1........1......02.1.53....
+   010.3........0...0.15..2.1...5....
+   001xx1xxxxxx5xx1x3x1xxx02xxxx41x3x
+   0111x00xx12011020100111402xx201xxx
+   210010201040101100000000x0x04015xx
+   0010010251120110020023010020000xxx
+   00010300000100200001000xx000000x5x
+   01040010300100000100100x1150000xxx
+   3x00000320120030000413300000301xxx
+   xx10120102101110010200100300110x2x
+   xx310200201130x1002010031002024xxx
+
+The changed windows left unchecked (column, row from the south-west corner;
+x and y are about 10.0 and 9.76 um times column and row):
+
+* 1000 MHz: 0,0 1,0 7,0 23,0 31,0 32,0 33,0 0,1 1,1 31,1 33,1 1,2 23,2 31,2 33,2 23,3 31,3 32,3 33,3 24,4 31,4 33,4 31,5 32,5 33,5 28,6 32,6 33,6 4,7 7,7 9,7 28,7 31,7 32,7 33,7 3,8 4,8 7,8 8,8 9,8 10,8 11,8 13,8 14,8 16,8 18,8 20,8 21,8 22,8 25,8 26,8 27,8 28,8 31,8 33,8
+* 1200 MHz: 0,0 1,0 14,0 31,0 32,0 33,0 0,1 1,1 31,1 33,1 1,2 31,2 32,2 33,2 23,3 31,3 32,3 33,3 23,4 24,4 31,4 33,4 31,5 32,5 33,5 24,6 26,6 32,6 33,6 4,7 7,7 8,7 26,7 27,7 31,7 32,7 33,7 3,8 4,8 6,8 7,8 8,8 9,8 10,8 11,8 13,8 14,8 16,8 18,8 20,8 21,8 22,8 25,8 26,8 27,8 28,8 31,8 33,8
+
+They lie mostly in the three east columns (x from 310 um), which the draw
+seldom takes, and on the top row of the changed band (y 78 to 88 um), which
+the new straps up to y = 96 um reach. Each seed
+added fewer changed windows than the one before (8 and 5 at the sixth), so
+covering the rest by seeds alone would take many more runs. New shapes copy
+the grid's widths, spacings and via arrays, which the deck has passed in
+every window checked.
 
 What failed
 -----------
@@ -407,5 +730,12 @@ What failed
   check had passed. The power-pass windows that were running stopped too and
   were run again. Both recorded runs were then started again from fresh
   clones, with no more than three power-pass windows beside them.
-* The drc-only seeds were stopped for the same reason and not run again.
-* The release runs were not run (README, Open).
+* The first drc-only seeds were stopped for the same reason; seeds 2 to 6 ran
+  later on the release layouts (DRC of the new metal).
+* The second 1200 MHz recorded run on commit 20a7152 was killed for memory
+  during its exceptions check, after 21 checks had passed: a loop that
+  raised the kill priority of the power-pass runs matched the recorded
+  run's command line too. The third, on commit 985ad1f, ran with only
+  drc-only runs beside it and passed (Sign-off).
+* The hot-bin count of the 1200 MHz kept layout differs between the attempt
+  run (4) and the recorded run (3) on the same final DEF (Before and after).

@@ -240,7 +240,7 @@ them.
   where the second set does not reach, 1.0 to 1.7 mV above their neighbours.
 * Clusters of 16 sinks halved the leaf power again but put 50% more leaves
   into the hot regions and added 40 ps of insertion delay. The 99th
-  percentile rose, so we kept 24.
+  percentile rose, so clusters of 24 were kept.
 * Lifting every stage below the lowest M8 pair onto the first row above it
   cleared the worst pin but lined the lifted leaves up on one pair of rails,
   1.0 to 1.3 mV above their neighbours.

@@ -166,7 +166,7 @@ core.
      - 8,977, 53.6%
      - ``eco_sat_passes.rst``
    * - release 1.4, power-grid revision of the default grade
-     - whole sign-off, PASS (recorded)
+     - whole sign-off, PASS (recorded, and the release run)
      - +29.9, 0
      - +9.0
      - 0
@@ -174,8 +174,9 @@ core.
      - 8,724, 53.3%
      - ``eco_grid_hotspots.rst``
    * - release 1.4, power-grid revision of the 1200 MHz grade
-     - whole sign-off lost twice before its end; the flow's own figures
-     - +27.0 (833 ps)
+     - whole sign-off, PASS (recorded on 985ad1f after two lost runs, and the
+       release run)
+     - +31.0, 0 (833 ps)
      - +8.8
      - 0
      - 0

@@ -37,8 +37,8 @@ datapath and the banks idle, where the workload run spreads one table load
 over two convolutions. The comparison the specification asks for, pass by
 pass within one convolution, needs a power window on each run (sign-off's
 ``[power] from_ns`` and ``to_ns``, taken from FIGURE lines that the bench
-prints at each pass), and was not made in this session. Until it is, we do
-not know that the virus draws at least the workload's power in every pass,
+prints at each pass), and was not made then. Until it is, it is
+not known that the virus draws at least the workload's power in every pass,
 and design review R1 stays open.
 
 The drop on the workload run was still being computed when this record was
