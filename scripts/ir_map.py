@@ -17,6 +17,7 @@ VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 HOT_BINS = 10
 ROUNDING = 0.01   # mV, for voltages written to 1 uV
+TIE_MV = 0.0015   # one step of the drop file, with room for rounding
 
 # Viridis, sampled at five points
 COLOUR_MAP = np.array([(68, 1, 84), (59, 82, 139), (33, 145, 140), (94, 201, 98), (253, 231, 37)], float)
@@ -100,8 +101,14 @@ class Rail:
         unit, group = self.unit[pin], self.group[pin]
         return unit if group == units.NO_GROUP else f"{unit} {group}"
 
+    # The drop file gives pin voltages to 1 uV, so the last places can tie, and a change below that step in an
+    # otherwise equal run reordered them. Bins are ranked by drop and then by index, and every bin within one
+    # step of the last place joins the list, so that the count does not rest on the order of a sort.
     def hot_bins(self, count, origin):
-        bins = np.argsort(np.nan_to_num(self.grid, nan=-1.0))[::-1][:count]
+        drops = np.nan_to_num(self.grid, nan=-1.0)
+        ranked = np.lexsort((np.arange(len(drops)), -drops))
+        tied = int(np.sum(drops[ranked[count:]] >= drops[ranked[count - 1]] - TIE_MV))
+        bins = ranked[:count + tied]
         logic = self.unit != units.FILL_TAP
         rows = []
         for index in bins:
