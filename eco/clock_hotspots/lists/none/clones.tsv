@@ -1,0 +1,1 @@
+instance	clone	x	y	sinks
