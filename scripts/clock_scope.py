@@ -62,6 +62,13 @@ def main():
     parser.add_argument("--floor", type=float, default=0.0,
                         help="lowest centre in um that a last stage may take (the clock tree's band below the "
                              "lowest M8 pair)")
+    parser.add_argument("--slack", help="table of scripts/clock_slack.tcl for the listed stages")
+    parser.add_argument("--worst", nargs=2, type=float, metavar=("SETUP", "HOLD"),
+                        help="the layout's worst setup and hold slack, ps")
+    parser.add_argument("--setup-margin", type=float, default=20.0,
+                        help="a stage whose registers carry a path within this of the worst setup slack keeps its "
+                             "place and sinks, ps")
+    parser.add_argument("--hold-margin", type=float, default=2.0, help="the same for hold, ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -187,6 +194,28 @@ def main():
                 if bin_["dominant"] and bin_["dominant"].split()[-1] in BIN_GROUPS]
         lines.append(f"{rail_name}: hot bins led by a group: {len(bins)} {' '.join(bins)}")
         summary += lines
+
+    # STAGES ON CRITICAL PATHS
+    # A move or a clone shifts the stage's arrival by a few ps, which a register near the worst slack can't take,
+    # so such a stage gets second cuts alone.
+    held = {}
+    if args.slack:
+        if not args.worst:
+            stop("--slack needs --worst")
+        with open(args.slack) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                setup, hold = float(row["setup_ps"]), float(row["hold_ps"])
+                if setup < args.worst[0] + args.setup_margin or hold < args.worst[1] + args.hold_margin:
+                    held[row["instance"]] = (setup, hold)
+        missing = [name for name in moves if name not in held and not any(
+            row["instance"] == name for row in csv.DictReader(open(args.slack), delimiter="\t"))]
+        if missing:
+            stop(f"{args.slack} lacks {len(missing)} listed stages, e.g. {missing[0]}")
+    for name, (setup, hold) in sorted(held.items()):
+        moves.pop(name, None)
+        clones.pop(name, None)
+        summary.append(f"{name}: setup {setup:.1f} ps and hold {hold:.1f} ps on its registers, so it keeps its place "
+                       "and sinks")
 
     # LISTS FOR THE LAYOUT
     with open(os.path.join(args.out, "cells.list.tsv"), "w") as handle:

@@ -4,7 +4,6 @@ clkbuf_leaf_101__012706_	clkbuf_leaf_101__012706__clone	71.933	15.525	g_lane[0].
 clkbuf_leaf_103__012706_	clkbuf_leaf_103__012706__clone	64.693	15.040	g_lane[0].u_lane/pad[0][18]$_DFF_P_/CLK g_lane[0].u_lane/pad[1][17]$_DFF_P_/CLK g_lane[0].u_lane/pad[2][15]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[1][25]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[2][25]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[3][25]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[3][4]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[4][25]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[4][4]$_DFF_P_/CLK
 clkbuf_leaf_105__012706_	clkbuf_leaf_105__012706__clone	72.175	14.540	g_lane[0].u_lane/pad[0][19]$_DFF_P_/CLK g_lane[0].u_lane/pad[0][25]$_DFF_P_/CLK g_lane[0].u_lane/pad[1][18]$_DFF_P_/CLK g_lane[0].u_lane/pad[1][19]$_DFF_P_/CLK g_lane[0].u_lane/pad[1][25]$_DFF_P_/CLK g_lane[0].u_lane/pad[1][29]$_DFF_P_/CLK g_lane[0].u_lane/pad[3][15]$_DFF_P_/CLK g_lane[0].u_lane/pad[3][17]$_DFF_P_/CLK g_lane[0].u_lane/pad[4][13]$_DFF_P_/CLK g_lane[0].u_lane/pad[4][17]$_DFF_P_/CLK g_lane[0].u_lane/pad[5][13]$_DFF_P_/CLK g_lane[0].u_lane/pad[5][8]$_DFF_P_/CLK
 clkbuf_leaf_112__012705_	clkbuf_leaf_112__012705__clone	256.153	13.555	g_lane[1].u_lane/reorder_a_delay[0][1]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[14][1]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[1][1]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[2][1]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[3][15]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[4][15]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[5][1]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[6][1]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[7][1]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_delay[8][1]$_DFF_P_/CLK g_lane[1].u_lane/reorder_a_out[16]$_DFF_P_/CLK
-clkbuf_leaf_27__012706_	clkbuf_leaf_27__012706__clone	4.443	81.185	g_lane[0].u_lane/coefficient[0][1]$_DFF_P_/CLK g_lane[0].u_lane/general_sum[1]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][0]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][10]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][11]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][12]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][13]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][16]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][18]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][1]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][2]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][3]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][4]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][5]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][6]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][7]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][8]$_DFF_P_/CLK g_lane[0].u_lane/product_low[0][9]$_DFF_P_/CLK
 clkbuf_leaf_29__012705_	clkbuf_leaf_29__012705__clone	223.077	11.040	g_lane[1].u_lane/pad[2][15]$_DFF_P_/CLK g_lane[1].u_lane/pad[2][17]$_DFF_P_/CLK g_lane[1].u_lane/pad[2][35]$_DFF_P_/CLK g_lane[1].u_lane/pad[2][9]$_DFF_P_/CLK g_lane[1].u_lane/pad[3][11]$_DFF_P_/CLK g_lane[1].u_lane/pad[3][15]$_DFF_P_/CLK g_lane[1].u_lane/pad[3][17]$_DFF_P_/CLK g_lane[1].u_lane/pad[3][37]$_DFF_P_/CLK g_lane[1].u_lane/pad[3][9]$_DFF_P_/CLK g_lane[1].u_lane/pad[4][10]$_DFF_P_/CLK g_lane[1].u_lane/pad[4][11]$_DFF_P_/CLK g_lane[1].u_lane/pad[4][17]$_DFF_P_/CLK g_lane[1].u_lane/pad[5][11]$_DFF_P_/CLK g_lane[1].u_lane/pad[5][13]$_DFF_P_/CLK g_lane[1].u_lane/pad[5][16]$_DFF_P_/CLK g_lane[1].u_lane/pad[5][3]$_DFF_P_/CLK g_lane[1].u_lane/pad[5][4]$_DFF_P_/CLK g_lane[1].u_lane/pad[6][11]$_DFF_P_/CLK g_lane[1].u_lane/pad[6][13]$_DFF_P_/CLK g_lane[1].u_lane/pad[6][3]$_DFF_P_/CLK g_lane[1].u_lane/pad[6][4]$_DFF_P_/CLK
 clkbuf_leaf_71__012706_	clkbuf_leaf_71__012706__clone	54.219	12.040	g_lane[0].u_lane/reorder_a_delay[0][9]$_DFF_P_/CLK g_lane[0].u_lane/reorder_a_delay[14][10]$_DFF_P_/CLK g_lane[0].u_lane/reorder_a_delay[1][9]$_DFF_P_/CLK g_lane[0].u_lane/reorder_a_delay[2][9]$_DFF_P_/CLK g_lane[0].u_lane/reorder_a_delay[3][9]$_DFF_P_/CLK g_lane[0].u_lane/reorder_a_delay[4][9]$_DFF_P_/CLK g_lane[0].u_lane/reorder_a_delay[5][9]$_DFF_P_/CLK g_lane[0].u_lane/reorder_a_delay[6][9]$_DFF_P_/CLK g_lane[0].u_lane/reorder_a_delay[7][9]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[2][6]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[3][6]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[3][8]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[4][6]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[4][8]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[5][6]$_DFF_P_/CLK g_lane[0].u_lane/reorder_b_delay[5][8]$_DFF_P_/CLK
 clkbuf_leaf_72__012705_	clkbuf_leaf_72__012705__clone	233.553	18.040	g_lane[1].u_lane/pad[0][12]$_DFF_P_/CLK g_lane[1].u_lane/pad[0][5]$_DFF_P_/CLK g_lane[1].u_lane/pad[0][7]$_DFF_P_/CLK g_lane[1].u_lane/pad[1][13]$_DFF_P_/CLK g_lane[1].u_lane/pad[1][3]$_DFF_P_/CLK g_lane[1].u_lane/pad[1][6]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_delay[0][18]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_delay[0][9]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_delay[1][18]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_delay[2][18]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_delay[3][18]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_delay[4][18]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_out[14]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_out[18]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_out[7]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_out[8]$_DFF_P_/CLK g_lane[1].u_lane/reorder_b_out[9]$_DFF_P_/CLK

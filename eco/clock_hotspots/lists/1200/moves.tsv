@@ -8,12 +8,9 @@ clkbuf_leaf_112__012705_	256.153	16.555
 clkbuf_leaf_113__012705_	257.449	11.040
 clkbuf_leaf_26__012705_	220.779	11.040
 clkbuf_leaf_27__012705_	223.911	11.040
-clkbuf_leaf_27__012706_	4.943	84.185
 clkbuf_leaf_29__012705_	220.077	11.040
 clkbuf_leaf_32__012705_	220.833	17.095
 clkbuf_leaf_33__012705_	216.513	18.945
-clkbuf_leaf_34__012706_	12.305	60.845
-clkbuf_leaf_3__012706_	2.943	53.865
 clkbuf_leaf_71__012706_	51.219	12.040
 clkbuf_leaf_72__012705_	230.553	18.540
 clkbuf_leaf_72__012706_	47.925	18.825
