@@ -139,7 +139,7 @@ foreach entry $clones {
             [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
     }
-    set clone_net [odb::dbNet_create $block $clone_name]
+    set clone_net [odb::dbNet_create $block [$net getName]_clone]
     $clone_net setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} {
         $clone_net setNonDefaultRule [$net getNonDefaultRule]
