@@ -221,6 +221,11 @@ def main():
     with open(os.path.join(args.out, "cells.list.tsv"), "w") as handle:
         handle.write("instance\trail\n")
         handle.writelines(f"{row['instance']}\t{row['rail']}\n" for row in rows)
+    # With moves and clones the cuts go in after them, so the clones take the cuts of their stage's rail too.
+    with open(os.path.join(args.out, "cuts_both.tsv"), "w") as handle:
+        handle.write("instance\trail\n")
+        handle.writelines(f"{row['instance']}\t{row['rail']}\n" for row in rows)
+        handle.writelines(f"{clones[row['instance']][0]}\t{row['rail']}\n" for row in rows if row['instance'] in clones)
     with open(os.path.join(args.out, "moves.tsv"), "w") as handle:
         handle.write("instance\tx\ty\n")
         handle.writelines(f"{name}\t{x:.3f}\t{y:.3f}\n" for name, (x, y) in sorted(moves.items()))

@@ -79,9 +79,10 @@ Stages
 
 ``make clock`` builds, with a database for each stage:
 
-#. ``cuts.tcl``, the second cuts,
 #. ``place.tcl``, the moves and clones, with every other cell locked and the
    fillers taken out and put back,
+#. ``cuts.tcl``, the second cuts beside each listed stage's new place and
+   beside each clone (``lists/G/cuts_both.tsv``),
 #. ``route.tcl``, the nets of the moved and cloned cells and the cut nets,
    cleared and routed incrementally,
 #. ``repair.tcl``, hold repair on the data side aimed at the start's hold

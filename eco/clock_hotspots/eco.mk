@@ -31,7 +31,10 @@ CLOCK_SCRIPTS := $(CLOCK_HOME)/place_settings.tcl eco/sat_passes/settings.tcl $(
 # out reads the list's header alone.
 CLOCK_LISTS := $(CLOCK_HOME)/lists/$(GRADE)
 CLOCK_EMPTY := $(CLOCK_HOME)/lists/none
-CLOCK_CUTS := $(if $(filter vias both,$(CLOCK_MEANS)),$(CLOCK_LISTS)/cuts.tsv,$(CLOCK_EMPTY)/cuts.tsv)
+CLOCK_CUTS_vias := $(CLOCK_LISTS)/cuts.tsv
+CLOCK_CUTS_move := $(CLOCK_EMPTY)/cuts.tsv
+CLOCK_CUTS_both := $(CLOCK_LISTS)/cuts_both.tsv
+CLOCK_CUTS := $(CLOCK_CUTS_$(CLOCK_MEANS))
 CLOCK_MOVES := $(if $(filter move both,$(CLOCK_MEANS)),$(CLOCK_LISTS)/moves.tsv,$(CLOCK_EMPTY)/moves.tsv)
 CLOCK_CLONES := $(if $(filter both,$(CLOCK_MEANS)),$(CLOCK_LISTS)/clones.tsv,$(CLOCK_EMPTY)/clones.tsv)
 
@@ -53,32 +56,34 @@ define clock_timed
 	  if [ $$status -ne 0 ]; then tail -20 $(CLOCK_FLOW)/logs/$(2).log; exit $$status; fi
 endef
 
-# SECOND CUTS
-INPUTS_clock_cuts = $(GRID_FINAL).def $(GRID_FINAL).odb $(CLOCK_CUTS) $(CLOCK_HOME)/cuts.tcl $(CLOCK_SCRIPTS)
-$(CLOCK_FLOW)/cuts.sum: $(GRID_FINAL).def
-$(CLOCK_FLOW)/1_cuts.odb: $(CLOCK_FLOW)/cuts.sum
-	@rm -f $(CLOCK_FLOW)/1_cuts_nets.txt $(CLOCK_FLOW)/1_cuts_shapes.txt
-	$(call clock_timed,CLOCK_CELLS=$(CLOCK_CUTS) \
-		$(call layout,$(CLOCK_HOME)/cuts.tcl,$(GRID_FINAL),$(CLOCK_FLOW)/1_cuts),cuts)
-	@test -f $(CLOCK_FLOW)/1_cuts_nets.txt || { echo "cuts: no list of cut nets"; exit 1; }
-	@test -f $(CLOCK_FLOW)/1_cuts_shapes.txt || { echo "cuts: no list of shapes"; exit 1; }
-
 # MOVES AND CLONES
-INPUTS_clock_place = $(CLOCK_FLOW)/1_cuts.odb $(CLOCK_MOVES) $(CLOCK_CLONES) $(CLOCK_HOME)/place.tcl $(CLOCK_SCRIPTS)
-$(CLOCK_FLOW)/place.sum: $(CLOCK_FLOW)/1_cuts.odb
-$(CLOCK_FLOW)/2_place.odb: $(CLOCK_FLOW)/place.sum
-	@rm -f $(CLOCK_FLOW)/2_place_nets.txt
+INPUTS_clock_place = $(GRID_FINAL).def $(GRID_FINAL).odb $(CLOCK_MOVES) $(CLOCK_CLONES) $(CLOCK_HOME)/place.tcl \
+	$(CLOCK_SCRIPTS)
+$(CLOCK_FLOW)/place.sum: $(GRID_FINAL).def
+$(CLOCK_FLOW)/1_place.odb: $(CLOCK_FLOW)/place.sum
+	@rm -f $(CLOCK_FLOW)/1_place_nets.txt
 	$(call clock_timed,CLOCK_MOVES=$(CLOCK_MOVES) CLOCK_CLONES=$(CLOCK_CLONES) \
-		$(call layout,$(CLOCK_HOME)/place.tcl,$(CLOCK_FLOW)/1_cuts,$(CLOCK_FLOW)/2_place),place)
-	@test -f $(CLOCK_FLOW)/2_place_nets.txt || { echo "place: no list of nets"; exit 1; }
+		$(call layout,$(CLOCK_HOME)/place.tcl,$(GRID_FINAL),$(CLOCK_FLOW)/1_place),place)
+	@test -f $(CLOCK_FLOW)/1_place_nets.txt || { echo "place: no list of nets"; exit 1; }
+
+# SECOND CUTS
+# They follow the moves, so that the stacks that get a second cut are those beside each stage's new place.
+INPUTS_clock_cuts = $(CLOCK_FLOW)/1_place.odb $(CLOCK_CUTS) $(CLOCK_HOME)/cuts.tcl $(CLOCK_SCRIPTS)
+$(CLOCK_FLOW)/cuts.sum: $(CLOCK_FLOW)/1_place.odb
+$(CLOCK_FLOW)/2_cuts.odb: $(CLOCK_FLOW)/cuts.sum
+	@rm -f $(CLOCK_FLOW)/2_cuts_nets.txt $(CLOCK_FLOW)/2_cuts_shapes.txt
+	$(call clock_timed,CLOCK_CELLS=$(CLOCK_CUTS) \
+		$(call layout,$(CLOCK_HOME)/cuts.tcl,$(CLOCK_FLOW)/1_place,$(CLOCK_FLOW)/2_cuts),cuts)
+	@test -f $(CLOCK_FLOW)/2_cuts_nets.txt || { echo "cuts: no list of cut nets"; exit 1; }
+	@test -f $(CLOCK_FLOW)/2_cuts_shapes.txt || { echo "cuts: no list of shapes"; exit 1; }
 
 # ROUTING
-CLOCK_NET_LISTS := $(CLOCK_FLOW)/1_cuts_nets.txt $(CLOCK_FLOW)/2_place_nets.txt
-INPUTS_clock_route = $(CLOCK_FLOW)/2_place.odb $(CLOCK_NET_LISTS) $(FUNC_SDC) $(CLOCK_HOME)/route.tcl $(CLOCK_SCRIPTS)
-$(CLOCK_FLOW)/route.sum: $(CLOCK_FLOW)/2_place.odb
+CLOCK_NET_LISTS := $(CLOCK_FLOW)/1_place_nets.txt $(CLOCK_FLOW)/2_cuts_nets.txt
+INPUTS_clock_route = $(CLOCK_FLOW)/2_cuts.odb $(CLOCK_NET_LISTS) $(FUNC_SDC) $(CLOCK_HOME)/route.tcl $(CLOCK_SCRIPTS)
+$(CLOCK_FLOW)/route.sum: $(CLOCK_FLOW)/2_cuts.odb
 $(CLOCK_FLOW)/3_route.odb: $(CLOCK_FLOW)/route.sum
 	$(call clock_timed,ECO_NETS="$(CLOCK_NET_LISTS)" \
-		$(call layout,$(CLOCK_HOME)/route.tcl,$(CLOCK_FLOW)/2_place,$(CLOCK_FLOW)/3_route),route)
+		$(call layout,$(CLOCK_HOME)/route.tcl,$(CLOCK_FLOW)/2_cuts,$(CLOCK_FLOW)/3_route),route)
 
 # HOLD REPAIR
 INPUTS_clock_repair = $(CLOCK_FLOW)/3_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(CLOCK_HOME)/repair.tcl $(CLOCK_SCRIPTS)
