@@ -179,10 +179,22 @@ def main():
                          "after_vias_mv": drop - via_saving, "after_move_mv": best[0] + own,
                          "after_both_mv": after_both, "after_clones_mv": estimates["clones"][-1]})
 
+        # LOCAL FIGURE
+        # Each stage's drop against the median of the logic pins within 5 um, which sets a local hot spot apart
+        # from the regional drop of the lanes.
+        local = []
+        for name, pin in worst.items():
+            around = field.at(rail.x[pin], rail.y[pin], LOCAL_UM)
+            if around is not None:
+                local.append(rail.drop[pin] - around)
+        local = np.array(local)
+
         # 99TH PERCENTILE AFTER EACH MEANS
         unlisted = [rail.drop[pin] for name, pin in worst.items() if rail.drop[pin] <= logic_p99]
         lines = [f"{rail_name}: surrounding logic p99 {logic_p99:.2f} mV, last clock stages p99 {stage_p99:.2f} mV "
                  f"over {len(worst)} cells ({allowed} may stay above), {len(listed)} above the logic's p99"]
+        lines.append(f"{rail_name}: local figure of the {len(local)} stages, median {np.median(local):+.2f} mV, "
+                     f"p99 {np.percentile(local, 99):+.2f} mV, worst {local.max():+.2f} mV")
         if not splits.get(rail_name):
             lines.append(f"{rail_name}: no split table, so second cuts are taken to save nothing")
         for means, values in estimates.items():
