@@ -6,8 +6,9 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults with a failing case. A second review of the
 plan, by reading alone, added the cases S1 to S5. The cases E1 to E9 were
 found against the plan of the SAT_PASSES ECO of release 1.3, before its
-layout runs, and the cases G1 to G5 against the plan of the power-grid ECO of
-release 1.4, before its first layout run. Each row gives the fix that the specification now carries and
+layout runs, the cases G1 to G5 against the plan of the power-grid ECO of
+release 1.4, before its first layout run, and the cases C1 to C4 against the
+plan of the clock-stage ECO of release 1.5, before its first layout run. Each row gives the fix that the specification now carries and
 the test or run that covers it. A run named ``+test=NAME`` is a run of the
 top-level testbench, and for E1 to E9 a run of the ECO's patched bench
 (``eco/sat_passes/bench.patch``).
@@ -344,3 +345,56 @@ top-level testbench, and for E1 to E9 a run of the ECO's patched bench
      - The revision's crossings and ir checks in both grades' recorded and
        release runs, and the per-pass saturation configuration's crossings
        check, unchanged with the moved file.
+   * - C1
+     - The means reach too few leaves and too small a part of each drop.
+       The group's 99th percentile lies between its sixth and seventh
+       hottest cells, so all but about six must reach the logic's figure,
+       on VDD too, where no hot bin is led by a leaf. At 1200 MHz VSS a
+       second cut saves at most 0.55 of the 1.10 mV stack part against a
+       0.64 mV gap.
+     - serious
+     - The means act on a list of every last stage above the logic's 99th
+       percentile on each rail and grade, with its excess and drop split,
+       and each means is estimated against each gap before the first run.
+       Where the estimate falls short, the third attempt adds clones placed
+       apart.
+     - ``scripts/clock_scope.py`` lists and estimates, and the hot-spot
+       table of each attempt on both rails of both grades
+       (``runs/eco_clock_hotspots.rst``, Scope and Attempts).
+   * - C2
+     - Spreading to one leaf a bin does not clear the bin target, and a
+       moved leaf stays in the regional drop. The hot-bin count of one
+       1200 MHz DEF differed between two runs (four against three).
+     - serious
+     - Moved stages leave the rail's hot bins for the lowest-drop point of
+       their cluster, judged again after the run. The count difference is
+       traced first.
+     - The trace (two tied bins at 7.757 mV for tenth place, now ranked by
+       drop and index with ties counted, ``scripts/ir_map.py``) and the
+       hot-bin counts of each attempt (``runs/eco_clock_hotspots.rst``).
+   * - C3
+     - [frozen] and the goals fail on the first hold buffer: the netlist
+       item compares every pin's driver, an except entry that matches no
+       change fails, and nets_rerouted counts both nets of each buffer.
+     - serious
+     - keep logic instead of netlist; placement and clock_tree with an
+       except list generated from the kept layout's changed cells
+       (``scripts/clock_frozen.py``); two nets for each clone and buffer and
+       a fifth more in the nets_rerouted goal.
+     - The revision's frozen and goals checks in both grades' recorded runs.
+       The first generated tables failed in --only frozen runs, on the
+       registers moved to clones and on hold buffers listed, and were
+       mended before the recorded runs.
+   * - C4
+     - No sites for added stacks, and a two-cut stack is a new geometry.
+       Each rail already has a single-cut stack at every M5 strap of its
+       net, and supply-to-supply spacing is judged by drc alone, on a
+       sample.
+     - serious
+     - The stack beside each listed stage is rebuilt with two cuts, each
+       dimension taken from a tech LEF or deck rule
+       (``eco/clock_hotspots/cuts.tcl``), and every window holding a new
+       cut is checked by a judged drc run or listed.
+     - The router's check in the route and finish stages, sign-off's
+       routing and drc checks, drc-only seeds, and the changed-window map
+       (``scripts/drc_windows.py``, ``runs/eco_clock_hotspots.rst``).

@@ -183,6 +183,31 @@ core.
      - 8,977, 53.6%
      - ``eco_grid_hotspots.rst``
 
+   * - release 1.5, clock-stage attempts of both grades (cuts, moves)
+     - route and finish, power and IR only
+     - 1000 MHz: +24.9 both; 1200 MHz: +27.0 (cuts), +24.9 (moves, ended)
+     - 1000 MHz: +9.2; 1200 MHz: +8.8 (cuts), +8.1 (moves)
+     - 0
+     - 0
+     - unchanged (cuts), moved stages only (moves)
+     - ``eco_clock_hotspots.rst``
+   * - release 1.5, clock-stage revision of the default grade
+     - whole sign-off (recorded, and the release run)
+     - REC1000_SETUP
+     - REC1000_HOLD
+     - 0
+     - 0
+     - REC1000_AREA
+     - ``eco_clock_hotspots.rst``
+   * - release 1.5, clock-stage revision of the 1200 MHz grade
+     - whole sign-off (recorded, and the release run)
+     - REC1200_SETUP
+     - REC1200_HOLD
+     - 0
+     - 0
+     - REC1200_AREA
+     - ``eco_clock_hotspots.rst``
+
 The first three rows were placed from the RTL before the deeper lane and
 split-scale-merge pipelines, the others from the RTL with them.
 
@@ -194,6 +219,8 @@ release 1.1 layout by group. ``speed_grade_1200.rst`` follows the 1200 MHz
 grade from placement to sign-off, and ``grades.rst`` sets the two grades side
 by side from their whole sign-off runs. ``eco_sat_passes.rst`` records the
 functional ECO of release 1.3 on both grades' layouts, from its size against
-its goals to its sign-off, and ``eco_grid_hotspots.rst`` the power-grid ECO
+its goals to its sign-off, ``eco_grid_hotspots.rst`` the power-grid ECO
 of release 1.4, from the drop split by layer through its three attempts to
-its sign-off.
+its sign-off, and ``eco_clock_hotspots.rst`` the clock-stage ECO of release
+1.5, from the hot-bin trace and the list of stages through its three
+attempts to its sign-off.

@@ -1,10 +1,11 @@
 # CLOCK-STAGE HOT SPOTS
-# The clock-stage revision of a grade is built in $(GRADE_DIR)/clock from the grade's power-grid revision. It adds
-# second cuts to supply via stacks and moves and clones last clock stages, so its design, bench and synthesized
-# netlist are still those of the per-pass saturation revision's patched copy. CLOCK_MEANS picks the attempt: vias,
-# move or both (the kept one, with clones); an attempt other than the kept one builds in a folder of its own.
+# The clock-stage revision of a grade is built in $(GRADE_DIR)/clock from the grade's power-grid revision. Its
+# design, bench and synthesized netlist are those of the per-pass saturation revision's patched copy. CLOCK_MEANS
+# picks the attempt: vias (second cuts alone, the kept one), move, or both (cuts, moves and clones); an attempt
+# other than the kept one builds in a folder of its own. The clones of the third attempt load the clock tree's
+# upper buffers, which raised the worst drop of both rails, so the second cuts alone are kept.
 CLOCK_HOME := eco/clock_hotspots
-CLOCK_KEPT := both
+CLOCK_KEPT := vias
 CLOCK_MEANS ?= $(CLOCK_KEPT)
 CLOCK_ATTEMPTS := vias move both
 ifneq ($(words $(filter $(CLOCK_MEANS),$(CLOCK_ATTEMPTS))),1)
