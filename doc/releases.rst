@@ -8,6 +8,28 @@ holds the record. The RTL and the outline were frozen in commit 8e65abe,
 before release 1.0, and the testbench and its vectors are locked with the
 limits.
 
+Release 1.5 (not signed off)
+----------------------------
+
+Release 1.5 is the clock-stage revision of both grades, an ECO on the
+power-grid revision of release 1.4 (run record *Clock-stage ECO (release
+1.5)*). It rebuilds the supply via stacks beside every last clock stage that
+lay above the surrounding logic's 99th percentile of drop as two-cut stacks,
+and reroutes the signal nets that the new shapes cut. No cell changes.
+
+* ``eco/clock_hotspots/`` holds the stages (moves and clones, cuts, route,
+  hold repair, finish) and the lists that ``scripts/clock_scope.py`` wrote
+  from release 1.4's drop runs. Moves and clones were tried and set aside.
+* ``signoff/clock_hotspots.toml`` signs off the revision of either grade,
+  with views under ``views/clock_hotspots/``. ``make signoff`` builds four
+  revisions and checks the three earlier final DEFs, release 1.4's full
+  checksums now among them.
+* ``scripts/ir_map.py`` counts hot bins tied with the tenth.
+* The design review gained the ECO's findings C1 to C4.
+
+The revision has not been signed off; its recorded run stopped when the
+disk filled. Release 1.4 remains the signed-off release.
+
 Release 1.4
 -----------
 
