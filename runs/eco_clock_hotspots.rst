@@ -352,6 +352,8 @@ runs' power and IR checks (PASS: VDD 8.10 and VSS 6.65 mV at 1000 MHz,
 on two-cut stacks passed only in the third attempt's recorded run at
 1000 MHz, which holds the same stack geometry at other places.
 
+A second recorded run of the 1000 MHz grade, ``make signoff SIGNOFF_FLAGS="--record -j 8"`` in the same clone of commit c6eca6b after space was freed, ended with ``SIGNOFF PASS spinet_fft_clock_hotspots: 30 passed; not applicable: antenna, levels, faults, record`` (setup +29.9 ps, hold +9.0 ps, 59.32 mW, IR 8.10 mV). Its rows are in runs/signoff.csv. The 1200 MHz grade was not run.
+
 ``make check-final-defs-clock`` was seen to fail with one checksum changed
 (``build/grid/final/spinet_fft.def: FAILED``) and with the release 1.4 rows
 left out (``lacks a row of the grade``), and passes on the rebuilt

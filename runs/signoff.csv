@@ -99,6 +99,31 @@ spinet_fft_1200_sat_passes,setup_slack_ns,0.031043
 spinet_fft_1200_sat_passes,synth_cells,48984
 spinet_fft_1200_sat_passes,timed_endpoints,50695
 spinet_fft_1200_sat_passes,wire_length_um,439003
+spinet_fft_clock_hotspots,bench_conv_cycles,74360
+spinet_fft_clock_hotspots,bench_pass_end_ns,139466
+spinet_fft_clock_hotspots,bench_pass_fused_ns,94095
+spinet_fft_clock_hotspots,bench_pass_inv_x_ns,127096
+spinet_fft_clock_hotspots,bench_pass_inv_y_ns,118805
+spinet_fft_clock_hotspots,bench_pass_inv_z_ns,110514
+spinet_fft_clock_hotspots,bench_pass_load_ns,65140.5
+spinet_fft_clock_hotspots,bench_pass_unload_ns,135370
+spinet_fft_clock_hotspots,bench_pass_x_ns,69235.5
+spinet_fft_clock_hotspots,bench_pass_y_ns,77513.2
+spinet_fft_clock_hotspots,bench_pass_z_ns,85804.1
+spinet_fft_clock_hotspots,cell_area_um2,8724.03
+spinet_fft_clock_hotspots,conv_energy_nj,4411.24
+spinet_fft_clock_hotspots,core_area_um2,80478.8
+spinet_fft_clock_hotspots,die_area_um2,82983.3
+spinet_fft_clock_hotspots,excepted_endpoints,552
+spinet_fft_clock_hotspots,exceptions,16
+spinet_fft_clock_hotspots,hold_slack_ns,0.009023
+spinet_fft_clock_hotspots,max_delays_ns,1
+spinet_fft_clock_hotspots,period_ns,1
+spinet_fft_clock_hotspots,power_mw,59.3227
+spinet_fft_clock_hotspots,setup_slack_ns,0.02991
+spinet_fft_clock_hotspots,synth_cells,46490
+spinet_fft_clock_hotspots,timed_endpoints,50695
+spinet_fft_clock_hotspots,wire_length_um,424919
 spinet_fft_grid_hotspots,bench_conv_cycles,74360
 spinet_fft_grid_hotspots,bench_pass_end_ns,139466
 spinet_fft_grid_hotspots,bench_pass_fused_ns,94095
