@@ -74,7 +74,7 @@ INPUTS_eco_netlist = $(FINAL).def $(FINAL).odb $(ECO_NETLIST) $(FLOW)/4_place_ch
 	scripts/eco_cones.py $(ECO_SCRIPTS)
 $(ECO_FLOW)/netlist.sum: $(FINAL).def $(ECO_NETLIST)
 $(ECO_FLOW)/1_netlist.odb: $(ECO_FLOW)/netlist.sum
-	$(call eco_timed,ECO_NETLIST=$(ECO_NETLIST) ECO_CHAINS_IN=$(FLOW)/4_place_chains.txt \
+	$(call eco_timed,ECO_SETTINGS=$(ECO_HOME)/settings.tcl ECO_NETLIST=$(ECO_NETLIST) ECO_CHAINS_IN=$(FLOW)/4_place_chains.txt \
 		$(call layout,$(ECO_HOME)/netlist.tcl,$(FINAL),$(ECO_FLOW)/1_netlist),netlist)
 
 # PLACEMENT
@@ -84,14 +84,14 @@ ECO_NETS := $(ECO_FLOW)/1_netlist_nets.txt
 INPUTS_eco_place = $(ECO_FLOW)/1_netlist.odb $(ECO_HOME)/place.tcl $(ECO_SCRIPTS)
 $(ECO_FLOW)/place.sum: $(ECO_FLOW)/1_netlist.odb
 $(ECO_FLOW)/2_place.odb: $(ECO_FLOW)/place.sum
-	$(call eco_timed,ECO_ADDED=$(ECO_ADDED) \
+	$(call eco_timed,ECO_SETTINGS=$(ECO_HOME)/settings.tcl ECO_ADDED=$(ECO_ADDED) \
 		$(call layout,$(ECO_HOME)/place.tcl,$(ECO_FLOW)/1_netlist,$(ECO_FLOW)/2_place),place)
 
 # ROUTING
 INPUTS_eco_route = $(ECO_FLOW)/2_place.odb $(FUNC_SDC) $(ECO_HOME)/route.tcl $(ECO_SCRIPTS)
 $(ECO_FLOW)/route.sum: $(ECO_FLOW)/2_place.odb
 $(ECO_FLOW)/3_route.odb: $(ECO_FLOW)/route.sum
-	$(call eco_timed,ECO_NETS=$(ECO_NETS) \
+	$(call eco_timed,ECO_SETTINGS=$(ECO_HOME)/settings.tcl ECO_NETS=$(ECO_NETS) \
 		$(call layout,$(ECO_HOME)/route.tcl,$(ECO_FLOW)/2_place,$(ECO_FLOW)/3_route),route)
 
 # REPAIR AND FINISH
@@ -100,7 +100,7 @@ INPUTS_eco_repair = $(ECO_FLOW)/3_route.odb $(FUNC_SDC) $(ECO_HOME)/repair.tcl $
 $(ECO_FLOW)/repair.sum: $(ECO_FLOW)/3_route.odb
 eco: $(ECO_FINAL).gds
 $(ECO_FINAL).def: $(ECO_FLOW)/repair.sum
-	$(call eco_timed,ECO_ADDED=$(ECO_ADDED) ECO_NETS=$(ECO_NETS) \
+	$(call eco_timed,ECO_SETTINGS=$(ECO_HOME)/settings.tcl ECO_ADDED=$(ECO_ADDED) ECO_NETS=$(ECO_NETS) \
 		$(call layout,$(ECO_HOME)/repair.tcl,$(ECO_FLOW)/3_route,$(ECO_FLOW)/4_repair),repair)
 	@mkdir -p $(@D)
 	cp $(ECO_FLOW)/4_repair.odb $(ECO_FINAL).odb

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/common.tcl
-source eco/sat_passes/settings.tcl
+# The revision's settings: eco/sat_passes/settings.tcl, or those of a later functional ECO that uses this script.
+source $::env(ECO_SETTINGS)
 set_thread_count $flow_threads
 
 read_db $::env(FLOW_IN).odb
@@ -503,9 +504,39 @@ foreach entry $new_flops {
         lappend fabric_flops $inst
     }
 }
+# Every scan flop inverts, and each chain passes its input through uninverted because the buffers and inverters
+# between its last flop and its scan output make up for its length. A chain that takes an odd number of new flops
+# has one of those buffers, whose output goes on along the path alone, swapped for the inverter of the same drive
+# and threshold, which fits in the buffer's place. Only a chain with such a buffer can take them.
+proc swappable_buffer {chain} {
+    global block db chain_ports
+    set net [[$block findBTerm [lindex [dict get $chain_ports $chain] 1]] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer_or_inverter [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[regsub {^BUF} $master INV inverter] && [llength $loads] + [llength [$net getBTerms]] == 1} {
+            set inverter_master [$db findMaster $inverter]
+            if {$inverter_master ne "NULL" && [$inverter_master getWidth] <= [[$driver getMaster] getWidth]} {
+                return [list $driver $inverter_master]
+            }
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 set candidates $eco_core_chain
 if {$candidates eq ""} {
     set candidates [lsearch -all -inline -not [dict keys $chains] $eco_fabric_chain]
+}
+if {[llength $core_flops] % 2} {
+    set candidates [lmap chain $candidates {expr {[swappable_buffer $chain] ne "" ? $chain : [continue]}}]
+    if {$candidates eq ""} {
+        error "netlist: [llength $core_flops] new core flops, and no candidate chain has a buffer to swap"
+    }
 }
 set best ""
 foreach chain $candidates {
@@ -520,6 +551,29 @@ puts [format "Scan: chain %s passes nearest the core flops, %.1f um of added wir
     [expr {[lindex $best 2] / double([$block getDefUnits])}]]
 set port [$block findBTerm [lindex [dict get $chain_ports $eco_fabric_chain] 0]]
 dict set insertions $eco_fabric_chain [lindex [insert_flops [dict get $chains $eco_fabric_chain] $port $fabric_flops] 0]
+
+set resized {}
+dict for {chain order} $insertions {
+    set count [llength [lmap inst $order {expr {$inst in $added ? 1 : [continue]}}]]
+    if {$count % 2 == 0} {
+        continue
+    }
+    set swap [swappable_buffer $chain]
+    if {$swap eq ""} {
+        error "netlist: chain $chain takes $count new flops but has no buffer to swap"
+    }
+    lassign $swap driver inverter_master
+    set master [[$driver getMaster] getName]
+    set inverter [$inverter_master getName]
+    $driver swapMaster $inverter_master
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            touch [$iterm getNet]
+        }
+    }
+    lappend resized [$driver getName]
+    puts "Scan: chain $chain takes $count new flops, [$driver getName] becomes $inverter"
+}
 
 # Each run of new flops takes over the scan input of the unchanged flop after it, hold buffers and all, and
 # hands that flop its own QN.
@@ -585,14 +639,14 @@ foreach net [$block getNets] {
     }
 }
 foreach {file names} [list ${prefix}_added.txt [lmap inst $added {$inst getName}] ${prefix}_removed.txt $removed \
-        ${prefix}_nets.txt $changed_nets] {
+        ${prefix}_resized.txt $resized ${prefix}_nets.txt $changed_nets] {
     set handle [open $file w]
     foreach name $names {
         puts $handle $name
     }
     close $handle
 }
-puts "Netlist: [llength $added] cells added ([llength $new_flops] flops), [llength $removed] removed, $new_nets new nets,\
-    [llength $changed_nets] nets with other pins"
+puts "Netlist: [llength $added] cells added ([llength $new_flops] flops), [llength $removed] removed, [llength $resized] resized,\
+    $new_nets new nets, [llength $changed_nets] nets with other pins"
 
 write_db $prefix.odb

@@ -1,7 +1,8 @@
 source flow/config.tcl
 source flow/common.tcl
 source flow/reports.tcl
-source eco/sat_passes/settings.tcl
+# The revision's settings: eco/sat_passes/settings.tcl, or those of a later functional ECO that uses this script.
+source $::env(ECO_SETTINGS)
 set_thread_count $flow_threads
 
 read_routed_database
