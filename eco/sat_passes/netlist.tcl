@@ -565,7 +565,12 @@ dict for {chain order} $insertions {
     lassign $swap driver inverter_master
     set master [[$driver getMaster] getName]
     set inverter [$inverter_master getName]
+    # The origin of a flipped or rotated cell is not its lower left corner, so the corner is put back.
+    set corner [list [[$driver getBBox] xMin] [[$driver getBBox] yMin]]
     $driver swapMaster $inverter_master
+    lassign [$driver getLocation] x y
+    $driver setLocation [expr {$x + [lindex $corner 0] - [[$driver getBBox] xMin]}] \
+        [expr {$y + [lindex $corner 1] - [[$driver getBBox] yMin]}]
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
             touch [$iterm getNet]
