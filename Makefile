@@ -177,14 +177,15 @@ ir-map:
 
 # SIGN-OFF
 # The grade has four revisions, each built from the one before: the frozen layout that the stages above leave
-# (release 1.2), the per-pass saturation ECO (release 1.3), the power-grid ECO (release 1.4) and the clock-stage
-# ECO (release 1.5). make signoff builds the newest, checks that the final DEFs of the three earlier ones are those
+# (release 1.2), the per-pass saturation ECO (release 1.3), the power-grid ECO (release 1.4) and the command ECO
+# (release 1.6). make signoff builds the newest, checks that the final DEFs of the three earlier ones are those
 # that their releases recorded, signs it off in a whole run of about an hour and runs the project's checks on its
 # layout. REVISION=frozen, sat_passes or grid_hotspots signs off an earlier revision instead, with its own checks.
 # SIGNOFF_FLAGS passes --record or --release, and -j. The run folders are SIGNOFF_OUT, ECO_OUT, GRID_OUT and
-# CLOCK_OUT, in the order of the revisions.
-REVISION ?= clock_hotspots
-REVISIONS := frozen sat_passes grid_hotspots clock_hotspots
+# CMD_OUT, in the order of the revisions. The clock-stage ECO of release 1.5 (eco/clock_hotspots) was built on
+# release 1.4 and is not part of this chain.
+REVISION ?= cmd_handshake
+REVISIONS := frozen sat_passes grid_hotspots cmd_handshake
 ifneq ($(words $(filter $(REVISION),$(REVISIONS))),1)
 $(error REVISION=$(REVISION) is not one of $(REVISIONS))
 endif
@@ -194,8 +195,8 @@ REVISION_SIGNOFF_sat_passes := eco-signoff
 REVISION_CHECKS_sat_passes := eco-own-checks
 REVISION_SIGNOFF_grid_hotspots := check-final-defs grid-signoff
 REVISION_CHECKS_grid_hotspots := grid-own-checks
-REVISION_SIGNOFF_clock_hotspots := check-final-defs-clock clock-signoff
-REVISION_CHECKS_clock_hotspots := clock-own-checks
+REVISION_SIGNOFF_cmd_handshake := check-final-defs-cmd cmd-signoff
+REVISION_CHECKS_cmd_handshake := cmd-own-checks
 signoff: $(REVISION_SIGNOFF_$(REVISION))
 	$(MAKE) $(REVISION_CHECKS_$(REVISION))
 
@@ -259,11 +260,11 @@ function: $(DESIGN)
 test: model vectors-check function
 
 # The faster grade's constraints and placement are checked too, in its own build folder. The function checks of the
-# RTL and of the ECO revision's patched copy run side by side. The power-grid and clock-stage revisions'
-# configurations are read and their locks compared for both grades.
-check: model vectors-check check-floorplan equiv early grid-config clock-config
-	$(MAKE) -j 2 function eco-function
-	$(MAKE) GRADE=1200 check-floorplan early grid-config clock-config
+# RTL and of the two functional ECO revisions' patched copies run side by side. The power-grid and command
+# revisions' configurations are read and their locks compared for both grades.
+check: model vectors-check check-floorplan equiv early grid-config cmd-config
+	$(MAKE) -j 3 function eco-function cmd-function
+	$(MAKE) GRADE=1200 check-floorplan early grid-config cmd-config
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -272,4 +273,4 @@ FORCE:
 
 include eco/sat_passes/eco.mk
 include eco/grid_hotspots/eco.mk
-include eco/clock_hotspots/eco.mk
+include eco/cmd_handshake/eco.mk

@@ -16,7 +16,8 @@ REVISIONS = {
     "cmd_handshake": (
         ["u_cdc.core_active_q*", "u_cdc.u_sync_core_active.*"],
         "The ECO replaces the fan-in cones of the request and held command flops of u_cdc, and of the issued, "
-        "BIST outcome, table load and low read data flops of u_ahb, with those of the patched netlist and "
+        "BIST outcome, table load, command phase, response and low read data flops of u_ahb, with those of the "
+        "patched netlist and "
         "removes the start cells that the old cones leave without a load (listed by name). Its core_active flop "
         "and two synchronizer flops in u_cdc join leaves of the ungated clk_core and clk_fabric trees (by "
         "pattern). One buffer on the scan output path of the core chain that takes the core_active flop "
