@@ -57,13 +57,13 @@ raised from 360 to 400 from the netlist edit of the final change, before its lay
 * Changed registers. The change reaches the next state of 102 existing registers: the request and the 74 held
   command bits of u_cdc (the held data loads with the request), issued_q, command_phase_q, hreadyout_q and
   hresp_q, the ten BIST_RESULT bits, BIST_DONE, the load order, TABLE_LOADED and read data bits 0 to 9, which
-  take STATUS and BIST_RESULT. Their cones and those of the three new flops hold 518 gates at 1000 MHz and 522 at
-  1200 MHz, so the edit adds 521 and 525 cells.
+  take STATUS and BIST_RESULT. Their cones and those of the three new flops hold 522 gates at 1000 MHz and 521 at
+  1200 MHz, so the edit adds 525 and 524 cells.
 * Dead gates. The old cones leave 388 and 384 gates without a load, which the edit removes.
 * Repair. The frozen layouts carry about 0.41 hold buffers a flop. The 3 new flops and the 99 changed data
   inputs give about 42 hold cells by that ratio, and setup repair should need few. The estimate allows 60.
 * Resized. One scan path buffer becomes an inverter.
-* Nets. The edit makes 521 and 525 new nets and changes the pins of 449 and 446. With about 60 repair nets and
+* Nets. The edit makes 525 and 524 new nets and changes the pins of 449 and 446. With about 60 repair nets and
   a fifth more for neighbours that the incremental router moves, about 1,240.
 
 .. list-table::
@@ -73,7 +73,7 @@ raised from 360 to 400 from the netlist edit of the final change, before its lay
      - estimate
      - goal
    * - cells_added
-     - 521 or 525 patch cells, 60 repair cells
+     - 525 or 524 patch cells, 60 repair cells
      - at most 600
    * - cells_removed
      - 388 or 384 dead gates

@@ -36,16 +36,16 @@
      infl_addr_write = 1'b0;
      command_complete = 1'b0;
  
-@@ -157,7 +161,7 @@
-       if (rst) begin
-         hresp_d = 1'b1;
-       end else if (command_phase_q) begin
--        if (fab_core_in_reset) begin
-+        if (fab_core_in_reset || (!issued_q && core_occupied)) begin
-           hresp_d = 1'b1;
+@@ -162,6 +166,8 @@
          end else if (fab_cmd_ack) begin
            hreadyout_d = 1'b1;
-@@ -177,7 +181,6 @@
+           command_complete = 1'b1;
++        end else if (!issued_q && core_occupied) begin
++          hresp_d = 1'b1;
+         end else begin
+           wait_command = 1'b1;
+         end
+@@ -177,7 +183,6 @@
                hresp_d = ~start_ok;
              end else if (ctrl_bits[1]) begin
                wait_command = core_free;
@@ -53,7 +53,7 @@
                op_d = OP_BIST_START;
                hresp_d = ~core_free;
              end else begin
-@@ -191,9 +194,9 @@
+@@ -191,9 +196,9 @@
              infl_addr_write = ahb_hwdata[11:0] <= TABLE_LAST;
            end
            default: begin
@@ -65,7 +65,7 @@
            end
          endcase
        end
-@@ -235,6 +238,7 @@
+@@ -235,6 +240,7 @@
  
    logic        core_reset_entry;
    logic        start_complete;
@@ -73,7 +73,7 @@
    logic        table_write_complete;
    logic        table_read_complete;
    logic [1:0]  irq_status_d;
-@@ -252,6 +256,7 @@
+@@ -252,6 +258,7 @@
  
    assign core_reset_entry = fab_core_in_reset & ~core_in_reset_q;
    assign start_complete = command_complete & (op_q == OP_START);
@@ -81,7 +81,7 @@
    assign table_write_complete = command_complete & (op_q == OP_TABLE_WRITE);
    assign table_read_complete = command_complete & (op_q == OP_TABLE_READ);
  
-@@ -274,10 +279,12 @@
+@@ -274,10 +281,12 @@
        irq_status_d[1] = 1'b1;
    end
  
@@ -95,7 +95,7 @@
        bist_result_d = 10'd0;
        bist_done_d = 1'b0;
      end else if (fab_bist_done) begin
-@@ -303,7 +310,7 @@
+@@ -303,7 +312,7 @@
        table_in_order_d = 1'b0;
      if (table_write_complete && table_in_order_q && infl_addr_q == TABLE_LAST)
        table_loaded_d = 1'b1;
@@ -104,7 +104,7 @@
        table_in_order_d = 1'b0;
        table_loaded_d = 1'b0;
      end
-@@ -324,7 +331,7 @@
+@@ -324,7 +333,7 @@
      else if (fab_busy || fab_core_in_reset)
        start_pending_d = 1'b0;
      bist_pending_d = bist_pending_q;
