@@ -54,4 +54,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1300
+max = 1650

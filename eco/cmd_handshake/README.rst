@@ -52,7 +52,12 @@ Size goals
 
 The goals were set from the netlist edit of each grade before the first layout run, and are the same for both
 grades. They were first set for the RTL change without the busy refusal, and the goal on removed cells was
-raised from 360 to 400 from the netlist edit of the final change, before its layout was run.
+raised from 360 to 400 from the netlist edit of the final change, before its layout was run. The goal on
+rerouted nets was 1,300 at first, and the first recorded run of the 1000 MHz grade failed it with 1,389: the
+estimate had left out the nets of the removed cells, which sign-off counts. The final DEF differs from the
+power-grid revision's in the wires of 535 new nets and 466 others (449 of them changed by the edit, 17 moved
+by the router), and 388 nets went with their cells, which is 1,389. The goal was then set to 1,650 from the
+corrected estimate, for both grades.
 
 * Changed registers. The change reaches the next state of 102 existing registers: the request and the 74 held
   command bits of u_cdc (the held data loads with the request), issued_q, command_phase_q, hreadyout_q and
@@ -64,7 +69,8 @@ raised from 360 to 400 from the netlist edit of the final change, before its lay
   inputs give about 42 hold cells by that ratio, and setup repair should need few. The estimate allows 60.
 * Resized. One scan path buffer becomes an inverter.
 * Nets. The edit makes 525 and 524 new nets and changes the pins of 449 and 446. With about 60 repair nets and
-  a fifth more for neighbours that the incremental router moves, about 1,240.
+  a fifth more for neighbours that the incremental router moves, about 1,240. Sign-off also counts the net of
+  every removed cell as rerouted, 388 and 384 more, which makes about 1,630.
 
 .. list-table::
    :header-rows: 1
@@ -85,5 +91,5 @@ raised from 360 to 400 from the netlist edit of the final change, before its lay
      - every unchanged cell is locked
      - 0
    * - nets_rerouted
-     - about 1,030 new and changed nets, a fifth more for the router
-     - at most 1,300
+     - about 1,030 new and changed nets, a fifth more for the router, and the nets of the removed cells
+     - at most 1,650
