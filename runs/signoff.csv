@@ -124,6 +124,31 @@ spinet_fft_clock_hotspots,setup_slack_ns,0.02991
 spinet_fft_clock_hotspots,synth_cells,46490
 spinet_fft_clock_hotspots,timed_endpoints,50695
 spinet_fft_clock_hotspots,wire_length_um,424919
+spinet_fft_cmd_handshake,bench_conv_cycles,74360
+spinet_fft_cmd_handshake,bench_pass_end_ns,139466
+spinet_fft_cmd_handshake,bench_pass_fused_ns,94095
+spinet_fft_cmd_handshake,bench_pass_inv_x_ns,127096
+spinet_fft_cmd_handshake,bench_pass_inv_y_ns,118805
+spinet_fft_cmd_handshake,bench_pass_inv_z_ns,110514
+spinet_fft_cmd_handshake,bench_pass_load_ns,65140.5
+spinet_fft_cmd_handshake,bench_pass_unload_ns,135370
+spinet_fft_cmd_handshake,bench_pass_x_ns,69235.5
+spinet_fft_cmd_handshake,bench_pass_y_ns,77513.2
+spinet_fft_cmd_handshake,bench_pass_z_ns,85804.1
+spinet_fft_cmd_handshake,cell_area_um2,8732.82
+spinet_fft_cmd_handshake,conv_energy_nj,4411.74
+spinet_fft_cmd_handshake,core_area_um2,80478.8
+spinet_fft_cmd_handshake,die_area_um2,82983.3
+spinet_fft_cmd_handshake,excepted_endpoints,556
+spinet_fft_cmd_handshake,exceptions,16
+spinet_fft_cmd_handshake,hold_slack_ns,0.009023
+spinet_fft_cmd_handshake,max_delays_ns,1
+spinet_fft_cmd_handshake,period_ns,1
+spinet_fft_cmd_handshake,power_mw,59.3295
+spinet_fft_cmd_handshake,setup_slack_ns,0.02991
+spinet_fft_cmd_handshake,synth_cells,46581
+spinet_fft_cmd_handshake,timed_endpoints,50707
+spinet_fft_cmd_handshake,wire_length_um,426171
 spinet_fft_grid_hotspots,bench_conv_cycles,74360
 spinet_fft_grid_hotspots,bench_pass_end_ns,139466
 spinet_fft_grid_hotspots,bench_pass_fused_ns,94095
