@@ -35,7 +35,8 @@ Ports
      - 1
      -
      - west
-     - fabric clock, 400 MHz, asynchronous to clk_core
+     - fabric clock, 400 MHz, asynchronous to clk_core. Its period must be
+       shorter than eight clk_core periods.
    * - rst_fabric_n
      - in
      - 1
@@ -166,13 +167,14 @@ gets the ERROR response and changes nothing.
      - RW
      - 0
      - [3:0] x pass stages 1 to 4, [8:4] y pass stages 0 to 4, [13:9] z pass
-       stages 0 to 4
+       stages 0 to 4, bit 0 of each field for its lowest stage
    * - 0x018
      - SHIFT_INV
      - RW
      - 0
      - [4:0] inverse z stages 0 to 4, [9:5] inverse y stages 0 to 4,
-       [13:10] inverse x stages 1 to 4
+       [13:10] inverse x stages 1 to 4, bit 0 of each field for its lowest
+       stage
    * - 0x01C
      - BIST_RESULT
      - RO
@@ -212,16 +214,19 @@ STATUS
 ~~~~~~
 
 * BUSY is 1 from the completion of an accepted START until the core has
-  finished the convolution, that is, until the 4,096th grid-out beat has moved
-  and the core's busy level has crossed to the fabric (at most four clk_fabric
-  cycles).
+  finished the convolution. The core's busy level falls two clk_core cycles
+  after the 4,096th grid-out beat moves and then crosses to the fabric (at
+  most four clk_fabric cycles).
 * BIST_BUSY is 1 from the completion of an accepted BIST_START until the BIST
-  ends. BIST_DONE is then 1 until the next BIST_START or a fabric reset, and
-  BIST_RESULT holds the outcome for as long. BIST_FAIL is the OR of
+  ends. BIST_DONE is then 1 until the next accepted BIST_START or a fabric
+  reset, and BIST_RESULT holds the outcome for as long. BIST_FAIL is the OR of
   BIST_RESULT.
 * TABLE_LOADED is 1 when 2,601 INFL_DATA writes have been accepted at the
   addresses 0, 1, 2 and so on to 2,600, in that order, since the last write to
-  INFL_ADDR, and none of the events below has happened since.
+  INFL_ADDR, and none of the events below has happened since. A fabric reset
+  counts as a write of 0 to INFL_ADDR, so 2,601 writes in order right after it
+  set the bit, while after a BIST_START or a core reset a write to INFL_ADDR is
+  needed first.
 * SATURATED is the saturation sticky bit of the last convolution
   (*spinet-fft specification*, section Saturation). It is cleared when a
   convolution starts, and reads 0 from the completion of an accepted START
@@ -236,8 +241,10 @@ STATUS
   because the fabric holds BIST_DONE and BIST_RESULT.
 * RESTART_REQUIRED is set when the fabric sees the core enter reset while the
   fabric itself is out of reset. It is cleared by CTRL.STREAM_RESTART and by a
-  fabric reset. A fabric reset starts with the core assumed in reset, so a
-  power-up with both resets does not set it.
+  fabric reset. For this bit alone a fabric reset starts with the core
+  assumed in reset, so a power-up with both resets does not set it.
+  CORE_IN_RESET follows the core from the first transfer after the fabric's
+  reset window.
 
 TABLE_LOADED is cleared by a write to INFL_ADDR, an accepted BIST_START, a
 core reset and a fabric reset. After any of these the table must be loaded
@@ -324,8 +331,8 @@ command. A write of zero is accepted and does nothing.
    * - BIST_START
      - not CORE_IN_RESET, BUSY or BIST_BUSY
      - ERROR
-     - TABLE_LOADED, BIST_DONE and BIST_RESULT clear, and the BIST overwrites
-       all ten SRAMs
+     - TABLE_LOADED, BIST_DONE and BIST_RESULT clear when the write completes
+       with OKAY, and the BIST overwrites all ten SRAMs
    * - STREAM_RESTART
      - always
      -
@@ -345,10 +352,13 @@ command. A write of zero is accepted and does nothing.
 
 START, BIST_START and INFL_DATA accesses take wait states (ahb_hreadyout
 low) while the command crosses to the core and back: six to eight clk_fabric
-cycles for a command, and up to ten for an INFL_DATA access that follows
-another one back to back. Every other write to CTRL and every write to
-INFL_ADDR takes one wait state, in which the write data is checked. A refused
-INFL_DATA access, an unmapped, misaligned or wrongly sized access and a write
+cycles, and up to ten for a START, BIST_START or INFL_DATA access whose
+address phase comes within three clk_fabric cycles of the completion of
+another of these, because every such access waits for the previous handshake
+to return to zero. Every other write to CTRL and every write to INFL_ADDR
+takes one wait state, in which the write data is checked, and so does a
+refused START or BIST_START. A refused INFL_DATA access, an unmapped,
+misaligned or wrongly sized access and a write
 to a read-only register get ERROR with no wait state. Every other access
 completes with no wait state.
 
@@ -356,8 +366,10 @@ While the fabric is held in reset, every transfer gets ERROR. The window ends
 at the fourth rising edge of clk_fabric after rst_fabric_n rises. The core's
 reset ends twelve core edges after rst_core_n rises (four for the synchronizer
 and eight of stretch), and the fabric sees CORE_IN_RESET clear two or three
-fabric edges later. Commands that need the core get ERROR with no wait state
-until then. An ERROR response takes the usual two cycles (ahb_hreadyout low
+fabric edges later. Until then an INFL_DATA access gets ERROR with no wait
+state, and a START or BIST_START gets ERROR after the one wait state in which
+the write data is checked, as every refused command does. An ERROR response
+takes the usual two cycles (ahb_hreadyout low
 with ahb_hresp high, then both high) and may follow wait states. A write that
 gets ERROR changes nothing. ahb_hrdata changes only in the last cycle of a
 read that completes with OKAY, and a read that gets ERROR returns undefined
@@ -368,7 +380,9 @@ request and answers ERROR. A table write so answered may or may not have
 reached the SRAM.
 
 The interrupt ahb_irq is high when any bit is set in both IRQ_STATUS and
-IRQ_ENABLE. It comes from a flop. CONV_DONE is set when BUSY falls after a
+IRQ_ENABLE. It comes from a flop that takes both registers' new values at each
+clk_fabric edge, so ahb_irq changes at the edge at which a read's address
+phase first returns the new values. CONV_DONE is set when BUSY falls after a
 convolution, and BIST_DONE when BIST_BUSY falls.
 
 Resets
@@ -389,7 +403,9 @@ rising edge after it. The cycles in between are the domain's reset window.
        first core edge at which the reset is seen. A beat that moves at that
        edge is lost with the abandoned work. The fabric sets
        RESTART_REQUIRED, clears TABLE_LOADED, and BUSY falls without
-       CONV_DONE.
+       CONV_DONE. A core reset after the last grid-out beat but before BUSY
+       reads 0 may or may not set CONV_DONE, and sets RESTART_REQUIRED
+       either way.
    * - core reset, then START
      - ERROR until software writes STREAM_RESTART, after having the
        neighbour restart both streams at beat 0, and reloads the table.
@@ -399,12 +415,17 @@ rising edge after it. The cycles in between are the domain's reset window.
        ends, because the core ignores a request until it has seen it low.
    * - core reset, however short
      - The core holds itself in reset for at least eight core cycles after the
-       synchronized reset ends, so the fabric always sees CORE_IN_RESET.
+       synchronized reset ends, so the fabric sees CORE_IN_RESET while the
+       clk_fabric period is within its limit (Ports).
    * - fabric reset during a convolution
      - The convolution finishes on its copied shifts. The registers read their
        reset values, except that BUSY stays 1 until the convolution ends and
        CONV_DONE is then set, and that SATURATED and SAT_PASSES follow the
-       core's levels.
+       core's levels. If the convolution ends before the first transfer after
+       the window, CONV_DONE stays clear.
+   * - fabric reset during a BIST
+     - The BIST runs on. BIST_BUSY stays 1 until it ends, and BIST_DONE,
+       BIST_RESULT and IRQ_STATUS.BIST_DONE are then set.
    * - fabric reset after a convolution
      - SATURATED and SAT_PASSES keep the last convolution's values.
    * - fabric reset during a command's wait states
@@ -412,12 +433,16 @@ rising edge after it. The cycles in between are the domain's reset window.
        the data that was held before the reset. The core does not act on a
        mixture of held and new data. If the reset reaches the fabric before
        the acknowledge, the access gets ERROR even where the core has acted,
-       and BUSY shows a convolution that started.
+       and BUSY shows a convolution that started. The next START, BIST_START
+       or INFL_DATA access waits until the core has finished the command
+       that the reset cut off, with up to ten wait states, and gets ERROR if
+       that command started a convolution or a BIST. This holds from
+       release 1.6.
    * - transfer in the fabric's reset window
      - ERROR, and nothing changes. ahb_hreadyout is high outside the
        response.
    * - first transfer after the fabric's reset window
-     - Served normally.
+     - Served normally, with the wait of a command given above.
 
 A transfer whose address phase is sampled at the fourth rising edge of
 clk_fabric after rst_fabric_n rises, or earlier, falls in the window. With

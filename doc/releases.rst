@@ -8,27 +8,58 @@ holds the record. The RTL and the outline were frozen in commit 8e65abe,
 before release 1.0, and the testbench and its vectors are locked with the
 limits.
 
-Release 1.5 (not signed off)
-----------------------------
+Release 1.6
+-----------
 
-Release 1.5 is the clock-stage revision of both grades, an ECO on the
-power-grid revision of release 1.4 (run record *Clock-stage ECO (release
-1.5)*). It rebuilds the supply via stacks beside every last clock stage that
-lay above the surrounding logic's 99th percentile of drop as two-cut stacks,
-and reroutes the signal nets that the new shapes cut. No cell changes.
+Release 1.6 is the command revision of both grades, a functional ECO on the
+power-grid revision of release 1.4 (run record *Command ECO (release 1.6)*).
+It mends the command crossing and the AHB-Lite slave.
 
-* ``eco/clock_hotspots/`` holds the stages (moves and clones, cuts, route,
-  hold repair, finish) and the lists that ``scripts/clock_scope.py`` wrote
-  from release 1.4's drop runs. Moves and clones were tried and set aside.
-* ``signoff/clock_hotspots.toml`` signs off the revision of either grade,
-  with views under ``views/clock_hotspots/``. ``make signoff`` builds four
-  revisions and checks the three earlier final DEFs, release 1.4's full
-  checksums now among them.
-* ``scripts/ir_map.py`` counts hot bins tied with the tenth.
-* The design review gained the ECO's findings C1 to C4.
+* After a short fabric reset that cut off a table read, the first table read
+  after the reset window could complete with OKAY after one wait state and
+  the cut-off read's data, and at 1000 MHz a table write could complete with
+  OKAY and be lost. The fabric now raises no request until it has seen the
+  core's side of the handshake idle with its acknowledge low (core_active,
+  a core level with its own synchronizer), and a command whose request is
+  not yet up gets ERROR once BUSY or BIST_BUSY shows that a cut-off START or
+  BIST_START started the core.
+* A BIST_START that a core reset turned into ERROR cleared BIST_DONE,
+  BIST_FAIL and BIST_RESULT. They now clear when a BIST_START completes with
+  OKAY.
+* ``eco/cmd_handshake/`` holds the RTL and bench patches, which apply after
+  the per-pass saturation patches to a copy of the released sources, and the
+  revision's settings for the per-pass saturation ECO's scripts, which now
+  take their settings file from make. A chain that takes an odd number of
+  new flops has one scan path buffer swapped for an inverter, so every chain
+  still passes its input through uninverted.
+* ``signoff/cmd_handshake.toml`` signs off the revision of either grade, with
+  views under ``views/cmd_handshake/``. ``make signoff`` builds the frozen,
+  per-pass saturation, power-grid and command revisions and checks the
+  three earlier final DEFs. ``make check`` runs the revision's function
+  checks and compares its lock for both grades.
+* The AHB-Lite input arcs grow by up to 6.3 ps (1000 MHz) and 64.9 ps
+  (1200 MHz) at SS, and the fabric clock's minimum period in the timing
+  models by 46 and 173 ps, to 1,223 ps in both.
+* The interface gives the clk_fabric period limit (shorter than eight
+  clk_core periods), the wait states of commands that follow others and of
+  refused commands, and the rules that verification needs for SHIFT_FWD and
+  SHIFT_INV bit order, BUSY's fall, ahb_irq, TABLE_LOADED after a fabric
+  reset, RESTART_REQUIRED, and fabric and core resets at the end of a
+  convolution or during a BIST.
 
-The revision has not been signed off; its recorded run stopped when the
-disk filled. Release 1.4 remains the signed-off release.
+Release 1.5 (not released)
+--------------------------
+
+Release 1.5 is the clock-stage revision, an ECO on the power-grid revision of
+release 1.4 (run record *Clock-stage ECO (release 1.5)*). It rebuilds the
+supply via stacks beside every last clock stage that lay above the
+surrounding logic's 99th percentile of drop as two-cut stacks, and reroutes
+the signal nets that the new shapes cut. No cell changes. Its 1000 MHz
+revision gave SIGNOFF PASS in a recorded whole run on commit c6eca6b, and
+its 1200 MHz revision was not signed off, so the grade pair was never
+released. Release 1.6 is built on release 1.4 and does not carry the second
+cuts. ``eco/clock_hotspots/``, its configurations and views stay in the tree
+outside the build and CI, and run at commit cc3d8f6 (``make clock``).
 
 Release 1.4
 -----------

@@ -666,8 +666,9 @@ reset directly.
 
 The core stretches its reset. Once the synchronized core reset is seen, the
 core stays in reset for at least eight core cycles after it ends, and this
-state is sent to the fabric from a flop. The fabric's synchronizer then always
-samples a core reset, however short the pin's pulse.
+state is sent to the fabric from a flop. The fabric's synchronizer then
+samples every core reset, however short the pin's pulse, while the clk_fabric
+period is shorter than eight clk_core periods.
 
 A core reset alone abandons the convolution, the BIST or the table access in
 progress. Ready and valid on the grid ports are low from the first core edge

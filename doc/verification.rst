@@ -201,6 +201,49 @@ pass) and 34 (inverse x pass) before lanes_live, in the cases that clamp in a
 pass's last line. The last fused flag fell at least 1,042 cycles before
 ssms_live, because the last fused items of the cases do not clamp.
 
+The command revision's bench
+----------------------------
+
+Release 1.6 runs a second patched copy, with ``eco/cmd_handshake/bench.patch``
+applied after the per-pass saturation patches. The configuration allows
+twelve listed runs, so its two new tests run at the end of listed ones and the
+list stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test, in run
+     - stimulus
+     - checks
+   * - ``reset_cmd``, in ``+test=fabric_reset``
+     - A table read, a table write, a START or a BIST_START cut by a 100 ps
+       fabric reset, with the reset stepped by 0.25 ns over the first two
+       fabric cycles of the cut access and the core edges set at chosen
+       phases of the fabric edges (coincident ones among them), at 0.833 ns
+       and at 1 ns. An INFL_DATA read or write follows at the first, second
+       or third edge after the window.
+     - The new access gets OKAY with 6 to 10 wait states, or ERROR where the
+       cut command started the core, returns the right word, advances
+       INFL_ADDR by one, and a written word reads back. Table accesses
+       outside the cuts take 6 to 7 wait states.
+   * - ``bist_refused``, in ``+test=bist_fault``
+     - A BIST that fails in one SRAM, then a BIST_START cut by a core reset of
+       5 ps to 1 ns that falls 0.1 to 3 ns after the write's address phase,
+       150 trials at each period, and a BIST_START refused with
+       CORE_IN_RESET set.
+     - ERROR, and BIST_DONE, BIST_FAIL and BIST_RESULT as the failing BIST
+       left them.
+
+On the release 1.4 copy ``reset_cmd`` failed 30 of 480 cut reads at 0.833 ns
+(a read at the first edge after the window completed with OKAY after one
+wait state with the old command's data) and 160 of 720 at 1 ns, where cut
+writes also completed with OKAY and were lost, and the START and BIST_START
+cuts failed too. ``bist_refused`` found BIST_DONE, BIST_FAIL and BIST_RESULT
+cleared after the refused BIST_START. A copy with only the core_active
+level of the change still failed the START and BIST_START cuts, because the
+busy core acknowledged the next table access without acting on it. All
+twelve runs pass on the patched copy at both periods.
+
 Pass boundaries
 ---------------
 
