@@ -49,6 +49,31 @@ spinet_fft_1200,setup_slack_ns,0.031035
 spinet_fft_1200,synth_cells,48787
 spinet_fft_1200,timed_endpoints,50599
 spinet_fft_1200,wire_length_um,436054
+spinet_fft_1200_cmd_handshake,bench_conv_cycles,74364
+spinet_fft_1200_cmd_handshake,bench_pass_end_ns,114241
+spinet_fft_1200_cmd_handshake,bench_pass_fused_ns,76377
+spinet_fft_1200_cmd_handshake,bench_pass_inv_x_ns,103867
+spinet_fft_1200_cmd_handshake,bench_pass_inv_y_ns,96960.3
+spinet_fft_1200_cmd_handshake,bench_pass_inv_z_ns,90054
+spinet_fft_1200_cmd_handshake,bench_pass_load_ns,52253.9
+spinet_fft_1200_cmd_handshake,bench_pass_unload_ns,110826
+spinet_fft_1200_cmd_handshake,bench_pass_x_ns,55669.1
+spinet_fft_1200_cmd_handshake,bench_pass_y_ns,62564.4
+spinet_fft_1200_cmd_handshake,bench_pass_z_ns,69470.7
+spinet_fft_1200_cmd_handshake,cell_area_um2,8985.17
+spinet_fft_1200_cmd_handshake,conv_energy_nj,4264.89
+spinet_fft_1200_cmd_handshake,core_area_um2,80478.8
+spinet_fft_1200_cmd_handshake,die_area_um2,82983.3
+spinet_fft_1200_cmd_handshake,excepted_endpoints,556
+spinet_fft_1200_cmd_handshake,exceptions,16
+spinet_fft_1200_cmd_handshake,hold_slack_ns,0.008811
+spinet_fft_1200_cmd_handshake,max_delays_ns,1
+spinet_fft_1200_cmd_handshake,period_ns,0.833
+spinet_fft_1200_cmd_handshake,power_mw,68.8494
+spinet_fft_1200_cmd_handshake,setup_slack_ns,0.031116
+spinet_fft_1200_cmd_handshake,synth_cells,48787
+spinet_fft_1200_cmd_handshake,timed_endpoints,50707
+spinet_fft_1200_cmd_handshake,wire_length_um,440163
 spinet_fft_1200_grid_hotspots,bench_conv_cycles,74364
 spinet_fft_1200_grid_hotspots,bench_pass_end_ns,114241
 spinet_fft_1200_grid_hotspots,bench_pass_fused_ns,76377
