@@ -18,30 +18,33 @@ order, the layers, the power grid, the clock and reset scheme, the fabric
 clock and the scan chains are the same, and the two grades' LEF abstracts and
 pin lists of release 1.2 are byte for byte equal.
 
-The chip takes the views of release 1.4, the power-grid revision. It adds
-M8 and M9 supply straps over the logic band of both grades to the per-pass
-saturation revision of release 1.3, which added the read-only register
-SAT_PASSES (*spinet-fft interface*, SAT_PASSES) to the released layouts. Both
-ECOs keep each grade's outline, pins and pin order and the clock tree, and
-sign-off holds the revisions to them. The power-grid revision changes no cell
-and no signal wire, and its LEF abstract and pin list are byte for byte
-release 1.3's. Its timing models differ from release 1.3's by the
-capacitance that the new straps add to the wires below them. The per-pass
-saturation revision changed the AHB-Lite input arcs, so the views of
-release 1.2 must not be mixed with the later ones.
+The chip takes the views of release 1.6, the command revision. It changes
+about 530 cells of the AHB-Lite slave and the command crossing of both
+grades (*spinet-fft releases*, Release 1.6) on the power-grid revision of
+release 1.4, which added M8 and M9 supply straps over the logic band to the
+per-pass saturation revision of release 1.3, which added the read-only
+register SAT_PASSES (*spinet-fft interface*, SAT_PASSES). The three ECOs keep
+each grade's outline, pins and pin order and the clock tree, and sign-off
+holds the revisions to them. The command revision's AHB-Lite input arcs are
+up to 6.3 ps (1000 MHz) and 64.9 ps (1200 MHz) longer at SS than release
+1.4's, and the per-pass saturation revision changed the AHB-Lite input arcs
+too, so the views of different releases must not be mixed.
 
 .. list-table::
    :header-rows: 1
 
    * - grade
-     - views the chip takes (release 1.4)
+     - views the chip takes (release 1.6)
+     - views of release 1.4
      - views of release 1.3
      - views of release 1.2
    * - 1000 MHz
+     - ``views/cmd_handshake/``
      - ``views/grid_hotspots/``
      - ``views/sat_passes/``
      - ``views/``
    * - 1200 MHz
+     - ``views/cmd_handshake/1200/``
      - ``views/grid_hotspots/1200/``
      - ``views/sat_passes/1200/``
      - ``views/1200/``
@@ -50,12 +53,14 @@ Each folder holds the LEF abstract ``spinet_fft.lef``, the timing models
 ``spinet_fft.slow.lib``, ``spinet_fft.typical.lib`` and
 ``spinet_fft.fast.lib``, and the pin list ``spinet_fft.pins.txt``. The
 per-pass saturation revision's views were committed from its final layouts in
-commit 7e98e23, and the power-grid revision's in commit 48de566.
+commit 7e98e23, the power-grid revision's in commit 48de566, and the command
+revision's in commit 8ee29c9.
 Every whole sign-off run rebuilds a revision's views from its final layout
 and holds the committed copies equal to the ones just built, as the recorded
 runs of both grades on commit a124a07 did for release 1.3, and the recorded
 runs (commits 20a7152 and 985ad1f) and release runs (commit bf1a615) of both
-grades did for release 1.4. The netlist, SPEF,
+grades did for release 1.4, and the recorded runs (commits 550c213 and
+f683d01) and release runs (commit 788d376) of both grades for release 1.6. The netlist, SPEF,
 SDC and GDS are not committed, and make builds them (see Rebuilding the views
 below).
 
@@ -234,7 +239,9 @@ Clocks and resets
 -----------------
 
 clk_core (1.0 GHz, or 833 ps in the 1200 MHz grade) and clk_fabric (400 MHz)
-are asynchronous to each other and need no phase or frequency relation.
+are asynchronous to each other and need no phase relation. The clk_fabric
+period must be shorter than eight clk_core periods, so that the fabric sees
+every core reset (*spinet-fft interface*, Ports).
 Status crosses by two-flop synchronizers and commands by a four-phase
 handshake, and every crossing path inside the block is bounded to 1 ns, which
 is 1.2 core periods at 833 ps. The bound suffices in both grades. A command's
@@ -306,7 +313,8 @@ output.
 
 The block needs no minimum reset width from its logic, because each
 synchronizer clears asynchronously and the core holds itself in reset for at
-least eight core cycles however short the pulse. The pulse must still clear
+least eight core cycles however short the pulse, which the fabric sees while
+the clk_fabric period is within its limit. The pulse must still clear
 the synchronizer flops (DFFASRHQNx1, 35 to 50 ps of clear pulse at SS for
 transitions of 5 to 40 ps in the kit's Liberty), which the timing model does
 not check. The chip should hold a reset low for at least one cycle of its
@@ -326,8 +334,9 @@ reset ends twelve core edges after rst_core_n rises.
      - The convolution is abandoned. gin_ready and gout_valid are low from the
        first core edge at which the reset is seen until the engine is
        started again, and a beat that moves at that edge is lost.
-     - Commands that need the core get ERROR with no wait state until
-       CORE_IN_RESET clears, and a command in its wait states gets ERROR.
+     - Until CORE_IN_RESET clears, an INFL_DATA access gets ERROR with no
+       wait state and a START or BIST_START after one, and a command in its
+       wait states gets ERROR.
        RESTART_REQUIRED is set, TABLE_LOADED is cleared, and BUSY falls
        without CONV_DONE. A running BIST is abandoned, while the outcome of
        a completed one stays readable (see Test below).
@@ -456,6 +465,14 @@ unused, so a master held to the 1.25 ns budget still meets the block. A chip
 that was timed on release 1.2's models with tighter input delays than the
 budget must be timed again on the ECO revision's views.
 
+Release 1.6 lengthens the AHB-Lite paths again, through the command
+revision's request and refusal logic. On its views and the sign-off runs' SS
+means (112.1 and 108.2 ps on clk_fabric), an AHB-Lite input takes 959.2 ps
+(ahb_haddr[5], 1000 MHz) and 954.4 ps (ahb_haddr[10], 1200 MHz) and an output
+258.0 ps (ahb_hrdata[9]) and 262.4 ps (ahb_hrdata[4]). Less the fabric
+clock's uncertainty, 216 and 221 ps of the input budget stay unused. The grid
+ports' figures and clk_core's minimum period move by 0.1 ps at most.
+
 The hold uncertainty is 8 ps. The minimum period of clk_core comes from paths
 inside the block. Every path through an SRAM rests on the macro's
 typical-only view with a 10% derate at every corner, so those figures are
@@ -548,33 +565,34 @@ limits add 1.52 mW to each SRAM's Liberty power, so a busy bank counts about
 3 mW in that pass, as the specification counts it, and an idle influence
 SRAM 1.65 mW against 0.2 mW.
 
-.. list-table:: Power and drop to plan for, release 1.4 (virus's z pass, TT)
+.. list-table:: Power and drop to plan for, release 1.6 (virus's z pass, TT)
    :header-rows: 1
 
    * - figure
      - 1000 MHz
      - 1200 MHz
    * - power, sign-off's count
-     - 59.32 mW, 27.43 mW of it in the SRAMs
-     - 68.84 mW, 29.61 mW of it in the SRAMs
+     - 59.33 mW, 27.43 mW of it in the SRAMs
+     - 68.85 mW, 29.61 mW of it in the SRAMs
    * - power, the specification's count (3 mW a busy SRAM, 0.2 mW an idle one)
-     - 56.29 mW
-     - 63.63 mW
+     - 56.30 mW
+     - 63.64 mW
    * - worst static drop, VDD (mV, % of 0.7 V, where)
      - 8.09 (1.16%), a lane 0 delay-line register at (56.7, 2.4) um in the south pin strip
      - 9.77 (1.40%), a clock buffer at (53.6, 15.9) um over lane 0
    * - worst static drop, VSS (mV, % of 0.7 V, where)
-     - 6.65 (0.95%), beside a clock buffer at (232.9, 27.0) um
-     - 8.19 (1.17%), beside a clock buffer at (239.2, 8.6) um over lane 1
+     - 6.66 (0.95%), beside a clock buffer at (233.0, 27.0) um
+     - 8.19 (1.17%), beside a clock buffer at (239.3, 8.6) um over lane 1
    * - left to the chip at the block's bumps, VDD and VSS
-     - 1.24% (8.7 mV) and 1.45% (10.2 mV)
+     - 1.24% (8.7 mV) and 1.45% (10.1 mV)
      - 1.00% (7.0 mV) and 1.23% (8.6 mV)
 
-The figures come from the power-grid revision's recorded whole runs,
-spinet_fft_grid_hotspots on commit 20a7152 and spinet_fft_1200_grid_hotspots
-on commit 985ad1f. The release runs of both grades on commit bf1a615 gave
-the same figures (the 1000 MHz VSS drop, 0.951%, printed as 6.66 mV). In release 1.3 the worst drop was 9.95 and 9.14 mV (1000 MHz) and 11.42
-and 11.14 mV (1200 MHz) on VDD and VSS.
+The figures come from the command revision's recorded and release runs of
+both grades (spinet_fft_cmd_handshake and spinet_fft_1200_cmd_handshake,
+recorded on commits 550c213 and f683d01, release runs on commit 788d376).
+The command ECO changes no supply metal, and release 1.4's power-grid
+revision gave the same drops. In release 1.3 the worst drop was 9.95 and
+9.14 mV (1000 MHz) and 11.42 and 11.14 mV (1200 MHz) on VDD and VSS.
 
 In release 1.2 the virus's z pass drew 59.28 mW (1000 MHz) and 68.80 mW
 (1200 MHz), and the worst drop was 1.42% on VDD and 1.31% on VSS (1000 MHz),
@@ -612,20 +630,28 @@ chain 16 on clk_fabric (219 flops). The ECO revision adds 24 flops. The eight
 per-pass saturation bits join one clk_core chain and the 16 synchronizer
 flops join chain 16, in both grades. Each chain that takes new flops takes an
 even number of them, so no scan_out changes polarity, and chain 16 does not
-end on a synchronizer's first stage. Each chain passes its input through uninverted.
+end on a synchronizer's first stage. The command revision of release 1.6
+adds core_active_q to chain 0 (756 flops) and its two synchronizer flops to
+chain 16 (237), in both grades. The odd count would have inverted chain 0,
+so the buffer that drives scan_out[0] became the inverter of the same drive
+in its place. Each chain passes its input through uninverted.
 The position of every flop in its chain, and whether it holds the shifted
 bit true or inverted, is listed in the revision's chain file
-(``build/eco/final/spinet_fft_chains.txt``, or under ``build/1200/eco/`` for
+(``build/cmd/final/spinet_fft_chains.txt``, or under ``build/1200/cmd/`` for
 the 1200 MHz grade).
 
-.. list-table:: Scan chains, release 1.3
+.. list-table:: Scan chains, release 1.6
    :header-rows: 1
 
    * - chains
      - ports
      - clock
      - flops in each
-   * - 0, 1 and 3 to 15
+   * - 0, with core_active_q
+     - scan_in[0] to scan_out[0]
+     - clk_core
+     - 756
+   * - 1 and 3 to 15
      - scan_in[n] to scan_out[n]
      - clk_core
      - 755 or 756
@@ -633,10 +659,11 @@ the 1200 MHz grade).
      - scan_in[2] to scan_out[2]
      - clk_core
      - 763
-   * - 16, with the 16 synchronizer flops of SAT_PASSES
+   * - 16, with the 16 synchronizer flops of SAT_PASSES and the two of
+       core_active
      - scan_in[16] to scan_out[16]
      - clk_fabric
-     - 235
+     - 237
 
 Sign-off times shift at 10 ns (100 MHz) on both clocks. The project's scan
 flush check shifts through every chain of each revision's final netlist with
@@ -652,8 +679,8 @@ bits 0 to 7, infl0 bit 8, infl1 bit 9). The BIST overwrites every SRAM and
 clears TABLE_LOADED, so software must load the influence table again before
 the next START.
 
-BIST_DONE and BIST_RESULT hold the outcome until the next BIST_START or a
-fabric reset. The fabric holds them, so the outcome of a completed BIST stays
+BIST_DONE and BIST_RESULT hold the outcome until the next BIST_START that
+completes with OKAY, or a fabric reset. The fabric holds them, so the outcome of a completed BIST stays
 readable through a later core reset. A core reset while the BIST runs
 abandons it, and it ends with BIST_DONE clear, BIST_RESULT zero and no
 interrupt. The registers are given in the interface document (*spinet-fft
@@ -709,16 +736,19 @@ content of its inputs changes. Every target takes ``GRADE=1200`` for the
    * - what
      - command
      - output (1000 MHz)
-   * - LEF abstract, timing models and pin list of release 1.4, as handed off
+   * - LEF abstract, timing models and pin list of release 1.6, as handed off
      - none, committed
-     - ``views/grid_hotspots/``
-   * - final layout of release 1.4 (DEF, database, netlist, chain file, GDS)
+     - ``views/cmd_handshake/``
+   * - final layout of release 1.6 (DEF, database, netlist, chain file, GDS)
        and its views
+     - ``make cmd``
+     - ``build/cmd/final/spinet_fft.*``, ``build/cmd/views/``
+   * - committed views of release 1.6 from the ones just built
+     - ``make cmd-views-commit``
+     - ``views/cmd_handshake/``
+   * - final layout of release 1.4 and its views
      - ``make grid``
      - ``build/grid/final/spinet_fft.*``, ``build/grid/views/``
-   * - committed views of release 1.4 from the ones just built
-     - ``make grid-views-commit``
-     - ``views/grid_hotspots/``
    * - final layout of release 1.3 (DEF, database, netlist, chain file, GDS)
      - ``make eco``
      - ``build/eco/final/spinet_fft.*``, ``spinet_fft_chains.txt``
@@ -732,18 +762,18 @@ content of its inputs changes. Every target takes ``GRADE=1200`` for the
    * - final layout and views of release 1.2
      - ``make finish gds views``
      - ``build/flow/final/``, ``build/views/``
-   * - release 1.4 signed off, the earlier final DEFs checked against their
+   * - release 1.6 signed off, the earlier final DEFs checked against their
        recorded checksums, and the project's own checks
-     - ``make signoff`` (``REVISION=sat_passes`` or ``frozen`` for an
-       earlier revision)
-     - ``build/signoff/spinet_fft_grid_hotspots/``
+     - ``make signoff`` (``REVISION=grid_hotspots``, ``sat_passes`` or
+       ``frozen`` for an earlier revision)
+     - ``build/signoff/spinet_fft_cmd_handshake/``
    * - arc tables
      - ``python3 scripts/liberty_arcs.py`` on the timing models
      - standard output
 
-``make signoff`` builds the three revisions of the grade, checks that the
-final DEFs of the frozen and per-pass saturation revisions have the checksums
-that their releases recorded, runs a whole sign-off of the power-grid
-revision and then the project's own checks on its layout. Sign-off fails if
-the views just built differ from the committed ones, and ``make
-grid-views-commit`` then brings ``views/grid_hotspots/`` up to date.
+``make signoff`` builds the four revisions of the grade, checks that the
+final DEFs of the frozen, per-pass saturation and power-grid revisions have
+the checksums that their releases recorded, runs a whole sign-off of the
+command revision and then the project's own checks on its layout. Sign-off
+fails if the views just built differ from the committed ones, and ``make
+cmd-views-commit`` then brings ``views/cmd_handshake/`` up to date.

@@ -13,7 +13,10 @@ Release 1.6
 
 Release 1.6 is the command revision of both grades, a functional ECO on the
 power-grid revision of release 1.4 (run record *Command ECO (release 1.6)*).
-It mends the command crossing and the AHB-Lite slave.
+It mends the command crossing and the AHB-Lite slave. Both grades gave SIGNOFF
+PASS in recorded whole runs on commits 550c213 (1000 MHz) and f683d01
+(1200 MHz) and in release runs on commit 788d376, with final DEFs d92c30d4...
+and 5db4dbde....
 
 * After a short fabric reset that cut off a table read, the first table read
   after the reset window could complete with OKAY after one wait state and

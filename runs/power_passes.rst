@@ -815,6 +815,197 @@ sign-off's power and IR checks keep the z window on this revision. The new
 straps raise the z pass by 0.01 mW over release 1.3 at 1000 MHz (59.32
 against 59.31 mW), through the capacitance they add to the wires below them.
 
+Release 1.6
+-----------
+
+Every pass of both runs, and the whole convolution, was measured on the
+command revision of both grades, on the final layouts that the recorded and
+release runs signed off (md5 d92c30d4... at 1000 MHz and 5db4dbde... at
+1200 MHz), in the development build, whose layout inputs are those of commit
+8ee29c9, each window in its own
+sign-off run at ``-j 2``:
+
+.. code-block:: text
+
+   python3 scripts/power_passes.py --config signoff/cmd_handshake.toml --grade 1000 --jobs 2 --cores 2
+   python3 scripts/power_passes.py --config signoff/cmd_handshake.toml --grade 1200 --jobs 2 --cores 2
+
+.. list-table:: Power by pass, command revision at 1000 MHz (mW)
+   :header-rows: 1
+
+   * - pass
+     - length (us)
+     - SRAMs accessed
+     - virus, sign-off (1.52 mW added)
+     - workload, sign-off
+     - virus, specification
+     - workload, specification
+     - virus / workload, sign-off
+   * - grid load
+     - 4.09
+     - bank0 to bank7
+     - 34.20
+     - 33.30
+     - 31.22
+     - 30.32
+     - 1.027
+   * - x
+     - 8.28
+     - bank0 to bank7
+     - 57.55
+     - 56.39
+     - 54.52
+     - 53.39
+     - 1.021
+   * - y
+     - 8.29
+     - bank0 to bank7
+     - 59.28
+     - 58.45
+     - 56.24
+     - 55.42
+     - 1.014
+   * - z
+     - 8.29
+     - bank0 to bank7
+     - 59.33
+     - 58.66
+     - 56.30
+     - 55.63
+     - 1.011
+   * - fused
+     - 16.42
+     - all ten
+     - 36.71
+     - 33.92
+     - 43.29
+     - 40.50
+     - 1.082
+   * - inverse z
+     - 8.29
+     - bank0 to bank7
+     - 59.32
+     - 50.19
+     - 56.28
+     - 47.24
+     - 1.182
+   * - inverse y
+     - 8.29
+     - bank0 to bank7
+     - 59.29
+     - 56.61
+     - 56.26
+     - 53.63
+     - 1.047
+   * - inverse x
+     - 8.27
+     - bank0 to bank7
+     - 59.16
+     - 58.18
+     - 56.11
+     - 55.13
+     - 1.017
+   * - grid unload
+     - 4.09
+     - bank0 to bank7
+     - 34.92
+     - 34.36
+     - 31.67
+     - 31.12
+     - 1.016
+
+.. list-table:: Power by pass, command revision at 1200 MHz (mW)
+   :header-rows: 1
+
+   * - pass
+     - length (us)
+     - SRAMs accessed
+     - virus, sign-off (1.52 mW added)
+     - workload, sign-off
+     - virus, specification
+     - workload, specification
+     - virus / workload, sign-off
+   * - grid load
+     - 3.42
+     - bank0 to bank7
+     - 37.86
+     - 36.74
+     - 32.71
+     - 31.59
+     - 1.030
+   * - x
+     - 6.90
+     - bank0 to bank7
+     - 66.59
+     - 65.16
+     - 61.39
+     - 59.98
+     - 1.022
+   * - y
+     - 6.91
+     - bank0 to bank7
+     - 68.78
+     - 67.76
+     - 63.56
+     - 62.54
+     - 1.015
+   * - z
+     - 6.91
+     - bank0 to bank7
+     - 68.85
+     - 68.03
+     - 63.64
+     - 62.82
+     - 1.012
+   * - fused
+     - 13.68
+     - all ten
+     - 41.16
+     - 37.71
+     - 46.36
+     - 42.91
+     - 1.091
+   * - inverse z
+     - 6.91
+     - bank0 to bank7
+     - 68.75
+     - 57.35
+     - 63.55
+     - 52.23
+     - 1.199
+   * - inverse y
+     - 6.91
+     - bank0 to bank7
+     - 68.80
+     - 65.46
+     - 63.58
+     - 60.30
+     - 1.051
+   * - inverse x
+     - 6.96
+     - bank0 to bank7
+     - 68.45
+     - 67.26
+     - 63.28
+     - 62.09
+     - 1.018
+   * - grid unload
+     - 3.42
+     - bank0 to bank7
+     - 38.59
+     - 37.91
+     - 33.12
+     - 32.46
+     - 1.018
+
+The virus draws at least the workload in every pass of both grades, by both
+counts. Over the whole convolution it draws 51.64 mW against 49.16 mW at
+1000 MHz and 59.36 against 56.29 mW at 1200 MHz by sign-off's count. The z
+pass is again the virus's highest, 0.01 mW above the inverse z pass at
+1000 MHz and 0.05 mW above the inverse y pass at 1200 MHz, so sign-off's
+power and IR checks keep the z window. The ECO's cells in the AHB-Lite slave
+idle in the passes and move the z pass by 0.01 mW.
+
 Not checked
 -----------
 

@@ -192,21 +192,38 @@ core.
      - unchanged (cuts), moved stages only (moves)
      - ``eco_clock_hotspots.rst``
    * - release 1.5, clock-stage revision of the default grade
-     - whole sign-off (recorded, and the release run)
-     - REC1000_SETUP
-     - REC1000_HOLD
+     - whole sign-off, PASS (recorded on c6eca6b; no release run)
+     - +29.9, 0
+     - +9.0
      - 0
      - 0
-     - REC1000_AREA
+     - 8,724, 53.3%
      - ``eco_clock_hotspots.rst``
    * - release 1.5, clock-stage revision of the 1200 MHz grade
-     - whole sign-off (recorded, and the release run)
-     - REC1200_SETUP
-     - REC1200_HOLD
+     - route and finish, power and IR only (no whole sign-off run)
+     - +27.0, 0 (833 ps, flow)
+     - +8.8 (flow)
      - 0
      - 0
-     - REC1200_AREA
+     - 8,977, 53.6%
      - ``eco_clock_hotspots.rst``
+   * - release 1.6, command revision of the default grade
+     - whole sign-off, PASS (recorded after a run that failed one goal, and
+       the release run)
+     - +29.9, 0
+     - +9.0
+     - 0
+     - 0
+     - 8,733, 53.3%
+     - ``eco_cmd_handshake.rst``
+   * - release 1.6, command revision of the 1200 MHz grade
+     - whole sign-off, PASS (recorded, and the release run)
+     - +31.1, 0 (833 ps)
+     - +8.8
+     - 0
+     - 0
+     - 8,985, 53.6%
+     - ``eco_cmd_handshake.rst``
 
 The first three rows were placed from the RTL before the deeper lane and
 split-scale-merge pipelines, the others from the RTL with them.
@@ -223,4 +240,6 @@ its goals to its sign-off, ``eco_grid_hotspots.rst`` the power-grid ECO
 of release 1.4, from the drop split by layer through its three attempts to
 its sign-off, and ``eco_clock_hotspots.rst`` the clock-stage ECO of release
 1.5, from the hot-bin trace and the list of stages through its three
-attempts to its sign-off.
+attempts to its sign-off, and ``eco_cmd_handshake.rst`` the command ECO of
+release 1.6 on both grades, from its size against its goals to its
+sign-off.
