@@ -239,9 +239,12 @@ Clocks and resets
 -----------------
 
 clk_core (1.0 GHz, or 833 ps in the 1200 MHz grade) and clk_fabric (400 MHz)
-are asynchronous to each other and need no phase relation. The clk_fabric
-period must be shorter than eight clk_core periods, so that the fabric sees
-every core reset (*spinet-fft interface*, Ports).
+are asynchronous to each other. The clk_fabric period must be longer than
+one and a half and shorter than eight clk_core periods, and within these
+bounds the clocks need no phase relation. The upper bound lets the fabric see
+every core reset, and the lower one lets the first command after a fabric
+reset that cut another off be served as a new command (*spinet-fft
+interface*, Ports).
 Status crosses by two-flop synchronizers and commands by a four-phase
 handshake, and every crossing path inside the block is bounded to 1 ns, which
 is 1.2 core periods at 833 ps. The bound suffices in both grades. A command's

@@ -36,7 +36,7 @@ Ports
      -
      - west
      - fabric clock, 400 MHz, asynchronous to clk_core. Its period must be
-       shorter than eight clk_core periods.
+       longer than one and a half and shorter than eight clk_core periods.
    * - rst_fabric_n
      - in
      - 1
@@ -354,10 +354,11 @@ START, BIST_START and INFL_DATA accesses take wait states (ahb_hreadyout
 low) while the command crosses to the core and back: six to eight clk_fabric
 cycles, and up to ten for a START, BIST_START or INFL_DATA access whose
 address phase comes within three clk_fabric cycles of the completion of
-another of these, because every such access waits for the previous handshake
-to return to zero. Every other write to CTRL and every write to INFL_ADDR
-takes one wait state, in which the write data is checked, and so does a
-refused START or BIST_START. A refused INFL_DATA access, an unmapped,
+another of these, and up to eleven for the first of these after a fabric
+reset that cut another off, because every such access waits for the previous
+handshake to return to zero. Every other write to CTRL and every write to
+INFL_ADDR takes one wait state, in which the write data is checked, and so
+does a refused START or BIST_START. A refused INFL_DATA access, an unmapped,
 misaligned or wrongly sized access and a write
 to a read-only register get ERROR with no wait state. Every other access
 completes with no wait state.
@@ -435,7 +436,7 @@ rising edge after it. The cycles in between are the domain's reset window.
        the acknowledge, the access gets ERROR even where the core has acted,
        and BUSY shows a convolution that started. The next START, BIST_START
        or INFL_DATA access waits until the core has finished the command
-       that the reset cut off, with up to ten wait states, and gets ERROR if
+       that the reset cut off, with up to eleven wait states, and gets ERROR if
        that command started a convolution or a BIST. This holds from
        release 1.6.
    * - transfer in the fabric's reset window

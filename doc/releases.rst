@@ -43,12 +43,11 @@ and 5db4dbde....
 * The AHB-Lite input arcs grow by up to 6.3 ps (1000 MHz) and 64.9 ps
   (1200 MHz) at SS, and the fabric clock's minimum period in the timing
   models by 46 and 173 ps, to 1,223 ps in both.
-* The interface gives the clk_fabric period limit (shorter than eight
-  clk_core periods), the wait states of commands that follow others and of
-  refused commands, and the rules that verification needs for SHIFT_FWD and
-  SHIFT_INV bit order, BUSY's fall, ahb_irq, TABLE_LOADED after a fabric
-  reset, RESTART_REQUIRED, and fabric and core resets at the end of a
-  convolution or during a BIST.
+* The interface gives the clk_fabric period limits, the wait states of
+  commands that follow others and of refused commands, and the rules that
+  verification needs for SHIFT_FWD and SHIFT_INV bit order, BUSY's fall,
+  ahb_irq, TABLE_LOADED after a fabric reset, RESTART_REQUIRED, and fabric
+  and core resets at the end of a convolution or during a BIST.
 
 Release 1.5 (not released)
 --------------------------
